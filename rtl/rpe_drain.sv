@@ -133,7 +133,6 @@ module rpe_drain (
   logic         push;
   logic         pop;
   logic [1:0]   write_pointer;
-  logic [1:0]   read_pointer;
   logic [127:0] fifo_data [DEPTH];
   tag_t         fifo_tag [DEPTH];
 
@@ -143,14 +142,10 @@ module rpe_drain (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
       fifo_count <= 3'd0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
       end
       fifo_count <= fifo_count + {2'b00, push} - {2'b00, pop};
     end
@@ -160,6 +155,58 @@ module rpe_drain (
     if (push) begin
       fifo_data[write_pointer] <= dr_rdata;
       fifo_tag[write_pointer] <= tag_pipe[1];
+    end
+  end
+
+  // ==========================================================================
+  // Read select
+  // ==========================================================================
+
+  // The read pointer is held one-hot, with its own copy for every 32 data
+  // bits and one for the tag, so no select bit drives more than 32
+  // multiplexers on the way to the drain port. The keep attribute stops
+  // synthesis from merging the copies.
+  logic [127:0] read_data;
+  tag_t         read_tag;
+
+  for (genvar g = 0; g < 4; g++) begin : g_data
+    logic [DEPTH-1:0] read_select;
+    logic [31:0]      data;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        read_select <= DEPTH'(1);
+      end else if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      data = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        data |= {32{read_select[e]}} & fifo_data[e][32 * g +: 32];
+      end
+    end
+
+    assign read_data[32 * g +: 32] = data;
+  end
+
+  logic [DEPTH-1:0] tag_select;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      tag_select <= DEPTH'(1);
+    end else if (pop) begin
+      tag_select <= {tag_select[DEPTH-2:0], tag_select[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    read_tag = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      read_tag |= {$bits(tag_t){tag_select[e]}} & fifo_tag[e];
     end
   end
 
@@ -181,10 +228,10 @@ module rpe_drain (
     end else begin
       drn_valid <= pop;
       if (pop) begin
-        drn_data <= fifo_data[read_pointer];
-        drn_last <= fifo_tag[read_pointer].last;
-        drn_parity <= fifo_tag[read_pointer].parity;
-        drn_ttag <= fifo_tag[read_pointer].ttag;
+        drn_data <= read_data;
+        drn_last <= read_tag.last;
+        drn_parity <= read_tag.parity;
+        drn_ttag <= read_tag.ttag;
       end
     end
   end

@@ -47,7 +47,6 @@ module rpe_parity (
   logic [4:0]        s1_bytes;
   logic [127:0]      s1_prod_p;
   logic [127:0]      s1_prod_q;
-  logic              s1_forward;
   logic [15:0]       s1_map_group;
 
   logic              s2_valid;
@@ -175,22 +174,47 @@ module rpe_parity (
     s1_map_group <= map_bits[upd_slot][upd_word[7:4] * 16 +: 16];
   end
 
-  // Distance 2: in stage 1 the earlier update is in the write register
-  always_ff @(posedge clk) begin
-    s1_forward <= s2_live && s2_slot == upd_slot && s2_word == upd_word;
-  end
-
   // ==========================================================================
   // Stage 1: read data
   // ==========================================================================
 
-  logic         s1_map_bit;
-  logic [127:0] s1_read_p;
-  logic [127:0] s1_read_q;
+  // The bank select, the map bit index and the distance-2 forward are held
+  // per 32 bits of P and Q, the select one-hot, so none of them drives more
+  // than 32 multiplexers. Each copy loads with s1_word. The keep attribute
+  // stops synthesis from merging the copies.
+  logic [255:0] s1_old;
+  logic [255:0] s3_result;
 
-  assign s1_map_bit = s1_valid && s1_map_group[s1_word[3:0]];
-  assign s1_read_p = s1_map_bit ? bank_rd[{1'b0, s1_word[1:0]}] : 128'd0;
-  assign s1_read_q = s1_map_bit ? bank_rd[{1'b1, s1_word[1:0]}] : 128'd0;
+  assign s3_result = {s3_result_q, s3_result_p};
+
+  for (genvar g = 0; g < 8; g++) begin : g_old
+    logic [3:0]  bank_select;
+    logic [3:0]  map_word;
+    logic        forward;
+    logic        map_bit;
+    logic [31:0] read;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 4; b++) begin
+        bank_select[b] <= upd_bank == 2'(b);
+      end
+      map_word <= upd_word[3:0];
+
+      // Distance 2: in stage 1 the earlier update is in the write register
+      forward <= s2_live && s2_slot == upd_slot && s2_word == upd_word;
+    end
+
+    always_comb begin
+      read = '0;
+      for (int b = 0; b < 4; b++) begin
+        read |= {32{bank_select[b]}} & bank_rd[4 * (g / 4) + b][32 * (g % 4) +: 32];
+      end
+    end
+
+    assign map_bit = s1_valid && s1_map_group[map_word];
+    assign s1_old[32 * g +: 32] = forward ? s3_result[32 * g +: 32] : (map_bit ? read : 32'd0);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -207,14 +231,17 @@ module rpe_parity (
     s2_bytes <= s1_bytes;
     s2_prod_p <= s1_prod_p;
     s2_prod_q <= s1_prod_q;
-    s2_old_p <= s1_forward ? s3_result_p : s1_read_p;
-    s2_old_q <= s1_forward ? s3_result_q : s1_read_q;
+    s2_old_p <= s1_old[127:0];
+    s2_old_q <= s1_old[255:128];
   end
 
   // Distance 1: the select is decided here and held per byte lane, so the
   // loop in stage 2 is only the result register, a 2:1 multiplexer and XOR.
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 16; lane++) begin
+  // Each lane has its own kept block, since synthesis merges equal bits of
+  // one register even under the keep attribute.
+  for (genvar lane = 0; lane < 16; lane++) begin : g_forward
+    (* keep *)
+    always_ff @(posedge clk) begin
       s2_forward[lane] <= s1_valid && s2_live && s2_slot == s1_slot && s2_word == s1_word;
     end
   end
@@ -264,11 +291,9 @@ module rpe_parity (
   // Drain read path
   // ==========================================================================
 
-  logic        d1_valid;
-  logic [2:0]  d1_bank;
-  logic [3:0]  d1_word;
-  logic [15:0] d1_map_group;
-  logic        d1_map_bit;
+  logic         d1_valid;
+  logic [15:0]  d1_map_group;
+  logic [127:0] d1_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -281,15 +306,38 @@ module rpe_parity (
   end
 
   always_ff @(posedge clk) begin
-    d1_bank <= drain_bank;
-    d1_word <= dr_word[3:0];
     d1_map_group <= map_bits[dr_slot][dr_word[7:4] * 16 +: 16];
   end
 
-  assign d1_map_bit = d1_valid && d1_map_group[d1_word];
+  // The drain bank, one-hot, and the map bit index are held for every 32
+  // bits of the read data, so no select drives more than 32 multiplexers.
+  for (genvar g = 0; g < 4; g++) begin : g_drain
+    logic [7:0]  bank_select;
+    logic [3:0]  map_word;
+    logic        map_bit;
+    logic [31:0] read;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 8; b++) begin
+        bank_select[b] <= drain_bank == 3'(b);
+      end
+      map_word <= dr_word[3:0];
+    end
+
+    always_comb begin
+      read = '0;
+      for (int b = 0; b < 8; b++) begin
+        read |= {32{bank_select[b]}} & bank_rd[b][32 * g +: 32];
+      end
+    end
+
+    assign map_bit = d1_valid && d1_map_group[map_word];
+    assign d1_read[32 * g +: 32] = map_bit ? read : 32'd0;
+  end
 
   always_ff @(posedge clk) begin
-    dr_rdata <= d1_map_bit ? bank_rd[d1_bank] : 128'd0;
+    dr_rdata <= d1_read;
   end
 
   assign pipe_idle = !upd_valid && !s1_valid && !s2_valid && !s3_valid;

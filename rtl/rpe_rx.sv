@@ -287,11 +287,18 @@ module rpe_rx (
   // so that it wraps to the low lanes there. In the select itself the sum
   // widens to 32 bits, and past lane 15 it would read outside input_data,
   // which synthesis may tie to any value.
-  logic [3:0] digest_lane [4];
+  logic [3:0][3:0] digest_lane;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      digest_lane[k] = tail_lanes + 4'(k);
+  // Each byte has its own lane register, loaded with datal, so the tail
+  // length does not drive all four byte selects. The lanes form a packed
+  // array, because synthesis maps an unpacked one as a memory and drops the
+  // keep attribute.
+  for (genvar k = 0; k < 4; k++) begin : g_digest
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (length_load) begin
+        digest_lane[k] <= length_field[3:0] + 4'(k);
+      end
     end
   end
 
@@ -311,7 +318,7 @@ module rpe_rx (
   // ==========================================================================
 
   logic [129:0] buffer_entry [BUFFER_DEPTH];
-  logic [2:0]   buffer_read;
+  logic [129:0] buffer_head;
   logic [2:0]   buffer_write;
   logic [3:0]   buffer_count;
   logic [3:0]   buffer_count_next;
@@ -328,13 +335,9 @@ module rpe_rx (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_read <= '0;
       buffer_write <= '0;
       buffer_count <= '0;
     end else begin
-      if (buffer_pop) begin
-        buffer_read <= buffer_read + 3'd1;
-      end
       if (word_valid) begin
         buffer_write <= buffer_write + 3'd1;
       end
@@ -342,8 +345,34 @@ module rpe_rx (
     end
   end
 
+  // The read pointer is held one-hot, with its own copy for every 26 bits of
+  // the entry, so no select bit drives more than 26 multiplexers. The keep
+  // attribute stops synthesis from merging the copies.
+  for (genvar g = 0; g < 5; g++) begin : g_buffer
+    logic [BUFFER_DEPTH-1:0] read_select;
+    logic [25:0]             data;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_select <= BUFFER_DEPTH'(1);
+      end else if (buffer_pop) begin
+        read_select <= {read_select[BUFFER_DEPTH-2:0], read_select[BUFFER_DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      data = '0;
+      for (int e = 0; e < BUFFER_DEPTH; e++) begin
+        data |= {26{read_select[e]}} & buffer_entry[e][26 * g +: 26];
+      end
+    end
+
+    assign buffer_head[26 * g +: 26] = data;
+  end
+
   assign fill_valid = (buffer_count != 4'd0);
-  assign {fill_first, fill_last, fill_data} = buffer_entry[buffer_read];
+  assign {fill_first, fill_last, fill_data} = buffer_head;
 
   // Ready falls while five words can still come: the word register, the
   // input register, the sub-beat that the ready register still admits and
@@ -503,7 +532,7 @@ module rpe_rx (
   // Every parsed last sub-beat owes one verdict until it reaches the output
   // register.
   logic [32:0]  verdict_entry [VERDICT_DEPTH];
-  logic [2:0]   verdict_read;
+  logic [32:0]  verdict_head;
   logic [2:0]   verdict_write;
   logic [3:0]   verdict_count;
   logic         verdict_empty;
@@ -533,15 +562,11 @@ module rpe_rx (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      verdict_read <= '0;
       verdict_write <= '0;
       verdict_count <= '0;
       verdicts_owed <= '0;
       vrd_valid <= 1'b0;
     end else begin
-      if (verdict_pop) begin
-        verdict_read <= verdict_read + 3'd1;
-      end
       if (verdict_push) begin
         verdict_write <= verdict_write + 3'd1;
       end
@@ -551,13 +576,41 @@ module rpe_rx (
     end
   end
 
+  // The read pointer is held one-hot, with its own copy for each half of the
+  // entry, so no select bit drives more than 17 multiplexers.
+  for (genvar g = 0; g < 2; g++) begin : g_verdict
+    localparam int LOW = 17 * g;
+    localparam int WIDTH = 17 - g;
+
+    logic [VERDICT_DEPTH-1:0] read_select;
+    logic [WIDTH-1:0]         data;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_select <= VERDICT_DEPTH'(1);
+      end else if (verdict_pop) begin
+        read_select <= {read_select[VERDICT_DEPTH-2:0], read_select[VERDICT_DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      data = '0;
+      for (int e = 0; e < VERDICT_DEPTH; e++) begin
+        data |= {WIDTH{read_select[e]}} & verdict_entry[e][LOW +: WIDTH];
+      end
+    end
+
+    assign verdict_head[LOW +: WIDTH] = data;
+  end
+
   // The verdict fields are reset too, so the slice never drives unknown data
   // after a power-up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       {vrd_pass, vrd_ttag, vrd_datao} <= '0;
     end else if (output_load) begin
-      {vrd_pass, vrd_ttag, vrd_datao} <= verdict_empty ? verdict_new : verdict_entry[verdict_read];
+      {vrd_pass, vrd_ttag, vrd_datao} <= verdict_empty ? verdict_new : verdict_head;
     end
   end
 

@@ -177,7 +177,7 @@ module rpe_parity_tb;
       if (wb_valid) begin
         counted_bytes[wb_slot] += int'(wb_bytes);
       end
-      if (dut.s1_valid && dut.s1_forward) begin
+      if (dut.s1_valid && dut.g_old[0].forward) begin
         forward_2 <= forward_2 + 1;
       end
       if (dut.s2_valid && dut.s2_forward[0]) begin
