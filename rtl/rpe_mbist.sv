@@ -125,7 +125,7 @@ module rpe_mbist (
   // and the address differ in parity.
   logic         port_we;
   logic [7:0]   port_addr;
-  logic [127:0] port_wd;
+  logic [1:0]   port_wd;
   logic         even_bit;
   logic         odd_bit;
 
@@ -143,7 +143,7 @@ module rpe_mbist (
   always_ff @(posedge clk) begin
     port_we <= op_write;
     port_addr <= op_address;
-    port_wd <= {64{odd_bit, even_bit}};
+    port_wd <= {odd_bit, even_bit};
   end
 
   always_comb begin
@@ -151,7 +151,7 @@ module rpe_mbist (
       mb_ce[m] = port_ce;
       mb_we[m] = port_we;
       mb_addr[m] = port_addr;
-      mb_wd[m] = port_wd;
+      mb_wd[m] = {64{port_wd}};
     end
   end
 
@@ -183,7 +183,7 @@ module rpe_mbist (
   end
 
   always_ff @(posedge clk) begin
-    expected_1 <= port_wd[1:0];
+    expected_1 <= port_wd;
     expected_2 <= expected_1;
   end
 
