@@ -59,8 +59,8 @@ stage_files_global_place = flow/scripts/post_global_place.tcl flow/scripts/scan_
 stage_files_place        = flow/scripts/post_resize.tcl
 stage_files_cts          = $(wildcard flow/$(1)/clock.tcl)
 stage_files_scripts      = $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl flow/scripts/*.tcl)
-stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow/$(1)/clock.tcl \
-                           flow/scripts/write_views.tcl flow/scripts/save_image.tcl
+stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow/$(1)/clock.tcl flow/$(1)/wire_rc.tcl \
+                           flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl
 stage_files_floorplan    = $(filter-out $(call stage_files_late,$(1)),$(call stage_files_scripts,$(1)))
 
 # After synthesis each stage calls the ORFS steps themselves (do-*), not
@@ -246,9 +246,10 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
            DONT_USE_CELLS="$(DONT_USE)" \
            $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
 
-# The top is stamped from every RTL file of design.json, the slice's own
-# included, and from the slice views that it reads.
-TOP_RTL_FILES   = $(call json_files,design.json)
+# The top is stamped from its own RTL and from the slice views that it
+# reads, so a change inside the slice reaches it only through the views.
+include flow/rpe_top/sources.mk
+TOP_RTL_FILES   = $(foreach module,$(RPE_TOP_RTL),rtl/$(module).sv)
 TOP_SLICE_VIEWS = $(or $(SLICE_VIEWS),build/rpe_slice/views)
 TOP_VIEW_FILES  = $(addprefix $(TOP_SLICE_VIEWS)/,rpe_slice.lef rpe_slice_slow.lib rpe_slice_fast.lib)
 TOP_SYNTH_VARS  = 'DONT_USE=$(DONT_USE)' 'SLICE_VIEWS=$(TOP_SLICE_VIEWS)' 'FLOW_HOME=$(FLOW_HOME)'
@@ -265,10 +266,10 @@ top-global-place: top-floorplan
 	$(STAGE) $(TOP_WORK) global_place --files $(stage_files_global_place) -- $(TOP_ORFS) $(DO_GLOBAL_PLACE)
 
 top-place: top-global-place
-	$(STAGE) $(TOP_WORK) place --files $(stage_files_place) -- $(TOP_ORFS) $(DO_PLACE)
+	$(STAGE) $(TOP_WORK) place --files $(stage_files_place) flow/rpe_top/wire_rc.tcl -- $(TOP_ORFS) $(DO_PLACE)
 
 top-cts: top-place
-	$(STAGE) $(TOP_WORK) cts --files $(call stage_files_cts,rpe_top) -- $(TOP_ORFS) do-cts
+	$(STAGE) $(TOP_WORK) cts --files $(call stage_files_cts,rpe_top) flow/rpe_top/wire_rc.tcl -- $(TOP_ORFS) do-cts
 
 top-global-route: top-cts
 	$(STAGE) $(TOP_WORK) global_route -- $(TOP_ORFS) do-5_1_grt

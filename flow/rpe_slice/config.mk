@@ -69,3 +69,12 @@ export POST_RESIZE_TCL       = flow/scripts/post_resize.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/rpe_slice/clock.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+# Repair aims 20% inside the slew and capacitance limits, because extraction
+# after detailed routing read 806 pins over the 0.32 ns slew limit that the
+# estimates at global routing had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20

@@ -13,12 +13,7 @@ export PLATFORM        = asap7
 # ----------------------------------------------------------------------------
 # Sources and views
 # ----------------------------------------------------------------------------
-# rpe_slice is left out of the sources and comes from its Liberty view alone,
-# because a black-boxed RTL module keeps its LANES parameter, which the
-# Liberty cell does not have.
-RPE_TOP_RTL = rpe_and_cell rpe_or_cell rpe_sync rpe_clock_gate rpe_packer \
-              rpe_merge_stage rpe_verdict_buffer rpe_ingress rpe_narrow rpe_cfg \
-              rpe_egress rpe_clamp rpe_tap rpe_top
+include $(RPE_FLOW)/sources.mk
 
 export VERILOG_FILES     ?= $(foreach m,$(RPE_TOP_RTL),$(RPE_ROOT)/rtl/$(m).sv)
 export SDC_FILE          ?= $(RPE_ROOT)/constraints/rpe_top/flow.sdc
@@ -53,10 +48,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Three 225 um columns with 12 um gaps between 20 um strips, and two 160 um
-# rows over a 12 um south strip with a 12 um spine between them.
-export DIE_AREA  = 0 0 740 345.6
-export CORE_AREA = 0.216 0.27 739.8 345.33
+# Three 225 um columns with 18 um gaps between a 28 um west strip and a
+# 20 um east strip, and two 160 um rows over a 12 um south strip with a
+# 20 um spine between them (setup.tcl gives the reason).
+export DIE_AREA  = 0 0 760 353.7
+export CORE_AREA = 0.216 0.27 759.78 353.43
 
 export FOOTPRINT_TCL         = $(RPE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL    = $(RPE_ROOT)/flow/scripts/scan_swap.tcl
@@ -86,6 +82,7 @@ export GPL_TIMING_DRIVEN = 0
 # With every cell in a region, the Nesterov step of the stock 1.05 diverged
 # in one of the edge strips (GPL-0307), so the step is held smaller.
 export MAX_PLACE_STEP_COEF = 1.02
+export PRE_RESIZE_TCL        = $(RPE_FLOW)/wire_rc.tcl
 export POST_GLOBAL_PLACE_TCL = $(RPE_ROOT)/flow/scripts/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(RPE_FLOW)/legalize.tcl
 
