@@ -540,4 +540,6 @@ synchronizers too, and are read correctly only while they are not counting.
 Each slice has three scan chains and the top fourteen. Slice ``s`` takes
 ``scan_in[3s+2:3s]`` and drives ``scan_out[3s+2:3s]``, and the top's chains
 use bits 31:18. ``scan_mode`` is held at 1 for every scan test. The TAP and the
-POWER register are not on any chain.
+POWER register are not on any chain. ``scan_out`` carries chain data only
+while ``scan_en`` is 1, and its value is undefined in the functional and
+MBIST modes, where it is not sampled.

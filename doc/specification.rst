@@ -208,13 +208,20 @@ and PD_EC on VDD_EC, with the isolation at the parent.
 6.1 Die
 -------
 
-The die is a rectangle near 2:1 of about 740 x 345 um. The slices stand in two
+The die is a rectangle near 2:1 of 760 x 353.7 um. The slices stand in two
 rows of three. The south row is the north row mirrored about the x axis, so
-every slice's ports face the horizontal spine between the rows. The spine and
-the two column gaps are 12 um wide. The narrows and packers of a column use
-the spine at that column and the column gaps beside it. The west strip, about
-20 um, holds ``rpe_ingress`` and ``rpe_cfg``, the east strip, about 20 um, the
-egress output and skid registers, and the south strip, 12 um, the TAP.
+every slice's ports face the horizontal spine between the rows. The spine is
+20 um and the two column gaps 18 um wide. The narrows and packers of a column
+use the spine at that column and the column gaps beside it. The west strip,
+28 um, holds ``rpe_ingress`` and ``rpe_cfg`` in its outer 10 um and the first
+column's narrows in the rest, the east strip, about 20 um, the egress output
+and skid registers, and the south strip, 12 um, the TAP.
+
+The plan's 12 um channels are not met. With them, the top's logic beside the
+slices' ports filled the spine and gaps to 60% to 73% before any repair, the
+repeaters of the 512-bit bus hops had no room beside it, and no placement was
+legal (``runs/rpe_top_place_2.rst``, runs g to o). The channels were widened
+to the least that leaves the column regions near 40% before repair.
 
 6.2 Slice
 ---------

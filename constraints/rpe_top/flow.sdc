@@ -32,3 +32,8 @@ source $constraints/crossings.sdc
 # func and mbist hold it at 0. Its setup is therefore not timed in the flow,
 # so that repair builds no die-wide tree of fast buffers for it.
 set_false_path -setup -from [get_ports scan_en]
+
+# scan_out is sampled only in shift, at 10 ns, and carries no data at the
+# functional period (interface datasheet, section 11.3), so its setup is not
+# timed in the flow. Its hold is still repaired.
+set_false_path -setup -to [get_ports scan_out*]

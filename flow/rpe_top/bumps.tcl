@@ -66,7 +66,8 @@ for { set g 0 } { $g < 2 } { incr g } {
 # Rails
 # ----------------------------------------------------------------------------
 # Sites alternate between a supply and VSS. A supply site takes VDD when its
-# pad reaches the spine, a column gap or a strip, or when it feeds a gap, and
+# pad reaches 4 um or more into the spine, a column gap or a strip, so that
+# at least one M9 strap of VDD lies under it, or when it feeds a gap, and
 # VDD_EC otherwise, since it then lies over a slice alone.
 set bump_sites {}
 set bump_map   {}
@@ -84,7 +85,7 @@ for { set j [expr { $bump_rows - 1 }] } { $j >= 0 } { incr j -1 } {
       foreach box $top_boxes {
         set nearest [expr { min($nearest, [box_distance $x $y $box]) }]
       }
-      set rail [expr { $nearest < $pad_size / 2.0 ? "VDD" : "VDD_EC" }]
+      set rail [expr { $nearest < $pad_size / 2.0 - 4.0 ? "VDD" : "VDD_EC" }]
     }
     lappend bump_sites [list $rail $x $y]
     append line [dict get {VDD " D" VDD_EC " E" VSS " S"} $rail]

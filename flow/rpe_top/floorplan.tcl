@@ -75,6 +75,59 @@ dict for {name entry} $rpe_top_regions {
 }
 
 # ----------------------------------------------------------------------------
+# Gates between column registers
+# ----------------------------------------------------------------------------
+# The RTL keeps some gates of a column's logic in rpe_cfg, such as the clamp
+# enables and the idle terms. Placed with rpe_cfg at the west edge, a path
+# from a spine register through them back to the same spine crossed the die
+# four times (-1.3 ns). So a gate of no region whose connected cells lie
+# mostly in one column region joins that region. Slice pins and nets of more
+# than 40 pins, such as resets and enables, are not counted, and three passes
+# let the choice run along short chains of gates.
+set column_groups {}
+foreach group [$block getGroups] {
+  if { [regexp {^(narrow|relay|spine)[0-9]$} [$group getName]] } {
+    lappend column_groups [$group getName]
+  }
+}
+set joined 0
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isSequential] || [$inst getGroup] != "NULL" } {
+      continue
+    }
+    array unset votes
+    set total 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40 } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if { $neighbour == $inst || [[$neighbour getMaster] isBlock] } {
+          continue
+        }
+        set group [$neighbour getGroup]
+        incr total
+        if { $group != "NULL" && [$group getName] in $column_groups } {
+          incr votes([$group getName])
+        }
+      }
+    }
+    foreach name [array names votes] {
+      if { 2 * $votes($name) > $total } {
+        [$block findGroup $name] addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+}
+utl::info FLW 24 "$joined gates of no region joined the column region of their neighbours"
+
+# ----------------------------------------------------------------------------
 # Cells of no column
 # ----------------------------------------------------------------------------
 # Global placement spread the cells of no region over the slices as well, and

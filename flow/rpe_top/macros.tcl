@@ -49,8 +49,8 @@ set gap_west    [expr { $placed_x(1) - $placed_east(0) }]
 set gap_east    [expr { $placed_x(2) - $placed_east(1) }]
 utl::info FLW 12 [format "spine %.3f um, column gaps %.3f and %.3f um" \
   $spine_width $gap_west $gap_east]
-foreach width [list $spine_width $gap_west $gap_east] {
-  if { $width > 12.0 + 1e-6 } {
-    utl::error FLW 13 [format "channel of %.3f um is wider than 12 um" $width]
+foreach width [list $spine_width $gap_west $gap_east] nominal [list $spine $column_gap $column_gap] {
+  if { $width > $nominal + 1e-6 } {
+    utl::error FLW 13 [format "channel of %.3f um is wider than its %.1f um" $width $nominal]
   }
 }

@@ -3,65 +3,139 @@
 # Placement regions of rpe_top and their cell-area budgets
 # ============================================================================
 
-# Boxes are {x0 y0 x1 y1} in microns on the die. Members are instance name
-# patterns, written without the brackets of generate blocks and buses
-# (u_egress/g_packer0.*), or a pattern with the first and last index of a
-# flattened bus. A region without members is not fenced. Fences are
-# inclusive, so the strips also take the cells that belong to no column and
-# the buffers that repair adds, and only the budget holds them. A fence on
-# the west or east strip made global placement diverge at its first step
-# (GPL-0304), so the edge registers are left to their pins there.
+source [file join [file dirname [info script]] setup.tcl]
+
+# Members are instance name patterns, written without the brackets of
+# generate blocks and buses (u_egress/g_packer0.*), or a pattern with the
+# first and last index of a flattened bus. A region without members is not
+# fenced. Fences are inclusive, so the strips also take the cells that belong
+# to no column and the buffers that repair adds, and only the budget holds
+# them. A fence on the west or east strip made global placement diverge at
+# its first step (GPL-0304), so the edge registers are left to their pins
+# there.
 #
-# The budget is the most cell area, in um2, that may be placed in the region,
-# members or not: 80% of the box area in a column, 75% elsewhere.
+# The budget is the most cell area that may be placed in the region, members
+# or not: 80% of the box area in a column, 75% elsewhere.
 #
 # Each narrow stands west of its slice, beside the slice's input pins, in one
-# half of the column gap (the west strip for column 0), so that its 577-bit
-# entries and their selects stay within one 12 x 160 um block. The ingress
-# bus register of a column stands with the column's two narrows, half with
-# each. The spine between a column's
-# slices holds its packers, merge stages and clamps, next to the slices'
-# drain pins, and the configuration registers that the RTL places at that
-# column. With the bus registers there too, the spine of column 1 was filled
-# to 104% after the scan swap, and legalization did not end.
+# half of the column gap (the inner part of the west strip for column 0), so
+# that its 577-bit entries and their selects stay within one block beside
+# the slice. The ingress bus register of a column stands with the column's
+# two narrows, half with each, at their spine ends. The spine between a column's slices holds its
+# packers, merge stages and clamps, next to the slices' drain pins, and the
+# configuration registers that the RTL places at that column.
+
+# ----------------------------------------------------------------------------
+# Boxes {x0 y0 x1 y1} in microns from the floorplan geometry
+# ----------------------------------------------------------------------------
+set edge_logic 10.0
+set north_y0   $row_y(0)
+set north_y1   [expr { $row_y(0) + $slice_height }]
+set south_y0   $row_y(1)
+set south_y1   [expr { $row_y(1) + $slice_height }]
+
+set narrow_x0(0) $edge_logic
+set narrow_x1(0) $column_x(0)
+for { set g 0 } { $g < 2 } { incr g } {
+  set narrow_x0([expr { $g + 1 }]) [lindex $gap_box($g) 0]
+  set narrow_x1([expr { $g + 1 }]) [lindex $gap_box($g) 2]
+}
+
+proc box_area { box } {
+  lassign $box x0 y0 x1 y1
+  return [expr { ($x1 - $x0) * ($y1 - $y0) }]
+}
+
+proc budget { box share } {
+  return [expr { round($share * [box_area $box]) }]
+}
+
+# A column's bus register drives the entries of both its narrows, one in
+# each row, so it stands at the spine end of its narrow boxes, and the
+# farthest entry is one slice height away instead of two.
+set relay_height 40.0
+for { set c 0 } { $c < 3 } { incr c } {
+  set north_relay($c) [list $narrow_x0($c) $north_y0 $narrow_x1($c) [expr { $north_y0 + $relay_height }]]
+  set south_relay($c) [list $narrow_x0($c) [expr { $south_y1 - $relay_height }] $narrow_x1($c) $south_y1]
+  set north_box($c) [list $narrow_x0($c) [expr { $north_y0 + $relay_height }] $narrow_x1($c) $north_y1]
+  set south_box($c) [list $narrow_x0($c) $south_y0 $narrow_x1($c) [expr { $south_y1 - $relay_height }]]
+  set spine_column($c) [list $column_x($c) $south_y1 [expr { $column_x($c) + $slice_width }] $north_y0]
+}
+set west_box  [list 0.0 0.0 $edge_logic $die_height]
+set east_box  [list [expr { $die_width - $edge_logic }] 0.0 $die_width $die_height]
+set south_box_strip [list $column_x(0) 0.0 [expr { $column_x(2) + $slice_width }] $row_y(1)]
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
 set rpe_top_regions {
   west {
-    boxes      {{0 0 10 345.6}}
+    box        west_box
     members    {}
-    budget_um2 2590
+    share      0.75
   }
   narrow0 {
-    boxes      {{10 184.384 20.016 344.764}}
-    members    {u_narrow0/* {u_ingress/bus_data* 0 255}}
-    budget_um2 1290
+    box        north_box(0)
+    members    {u_narrow0/*}
+    share      0.8
+  }
+  relay0 {
+    box        north_relay(0)
+    members    {{u_ingress/bus_data* 0 255}}
+    share      0.8
   }
   narrow3 {
-    boxes      {{10 12.032 20.016 172.412}}
-    members    {u_narrow3/* {u_ingress/bus_data* 256 511}}
-    budget_um2 1290
+    box        south_box(0)
+    members    {u_narrow3/*}
+    share      0.8
+  }
+  relay3 {
+    box        south_relay(0)
+    members    {{u_ingress/bus_data* 256 511}}
+    share      0.8
   }
   narrow1 {
-    boxes      {{245.196 184.384 257.184 344.764}}
-    members    {u_narrow1/* {u_ingress/bus_data* 512 767}}
-    budget_um2 1540
+    box        north_box(1)
+    members    {u_narrow1/*}
+    share      0.8
+  }
+  relay1 {
+    box        north_relay(1)
+    members    {{u_ingress/bus_data* 512 767}}
+    share      0.8
   }
   narrow4 {
-    boxes      {{245.196 12.032 257.184 172.412}}
-    members    {u_narrow4/* {u_ingress/bus_data* 768 1023}}
-    budget_um2 1540
+    box        south_box(1)
+    members    {u_narrow4/*}
+    share      0.8
+  }
+  relay4 {
+    box        south_relay(1)
+    members    {{u_ingress/bus_data* 768 1023}}
+    share      0.8
   }
   narrow2 {
-    boxes      {{482.364 184.384 494.352 344.764}}
-    members    {u_narrow2/* {u_ingress/bus_data* 1024 1279}}
-    budget_um2 1540
+    box        north_box(2)
+    members    {u_narrow2/*}
+    share      0.8
+  }
+  relay2 {
+    box        north_relay(2)
+    members    {{u_ingress/bus_data* 1024 1279}}
+    share      0.8
   }
   narrow5 {
-    boxes      {{482.364 12.032 494.352 172.412}}
-    members    {u_narrow5/* {u_ingress/bus_data* 1280 1535}}
-    budget_um2 1540
+    box        south_box(2)
+    members    {u_narrow5/*}
+    share      0.8
+  }
+  relay5 {
+    box        south_relay(2)
+    members    {{u_ingress/bus_data* 1280 1535}}
+    share      0.8
   }
   spine0 {
-    boxes      {{20.016 172.412 245.196 184.384}}
+    box        spine_column(0)
     members    {u_clamp0/* u_clamp3/*
                 u_egress/g_packer0.* u_egress/g_packer3.*
                 u_egress/g_verdict0.* u_egress/g_verdict3.*
@@ -72,10 +146,10 @@ set rpe_top_regions {
                 {u_cfg/empty_q* 0 0} {u_cfg/empty_q* 3 3}
                 {u_cfg/clamp_column* 0 0} {u_cfg/reset_column* 0 0}
                 {u_cfg/column_valid* 0 5}}
-    budget_um2 2160
+    share      0.8
   }
   spine1 {
-    boxes      {{257.184 172.412 482.364 184.384}}
+    box        spine_column(1)
     members    {u_clamp1/* u_clamp4/*
                 u_egress/g_packer1.* u_egress/g_packer4.*
                 u_egress/g_verdict1.* u_egress/g_verdict4.*
@@ -88,10 +162,10 @@ set rpe_top_regions {
                 {u_cfg/column_valid* 6 11}
                 {u_cfg/idle_relay* 2 2} {u_cfg/idle_relay* 5 5}
                 {u_cfg/empty_relay* 2 2} {u_cfg/empty_relay* 5 5}}
-    budget_um2 2160
+    share      0.8
   }
   spine2 {
-    boxes      {{494.352 172.412 719.532 184.384}}
+    box        spine_column(2)
     members    {u_clamp2/* u_clamp5/*
                 u_egress/g_packer2.* u_egress/g_packer5.*
                 u_egress/g_verdict2.* u_egress/g_verdict5.*
@@ -102,16 +176,25 @@ set rpe_top_regions {
                 {u_cfg/empty_q* 2 2} {u_cfg/empty_q* 5 5}
                 {u_cfg/clamp_column* 2 2} {u_cfg/reset_column* 2 2}
                 {u_cfg/column_valid* 12 17}}
-    budget_um2 2160
+    share      0.8
   }
   east {
-    boxes      {{730 0 740 345.6}}
+    box        east_box
     members    {}
-    budget_um2 2590
+    share      0.75
   }
   south {
-    boxes      {{20.016 0 719.532 12.032}}
+    box        south_box_strip
     members    {}
-    budget_um2 6310
+    share      0.75
   }
+}
+
+# ----------------------------------------------------------------------------
+# Boxes and budgets in the form the floorplan and its checks read
+# ----------------------------------------------------------------------------
+dict for {name entry} $rpe_top_regions {
+  set box [set [dict get $entry box]]
+  dict set rpe_top_regions $name boxes [list $box]
+  dict set rpe_top_regions $name budget_um2 [budget $box [dict get $entry share]]
 }

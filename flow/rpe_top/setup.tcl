@@ -10,10 +10,15 @@ foreach library [glob -directory flow/lib *.tcl] {
 # ----------------------------------------------------------------------------
 # Channels and strips
 # ----------------------------------------------------------------------------
-set west_strip    20.0
+# The top's logic beside the slices' ports filled 12 um channels to 60% to 73%
+# before any repair, and with the repeaters of the bus hops no placement of
+# it was legal (runs/rpe_top_place_2.rst). The spine is 20 um and the column
+# gaps 18 um, and the west strip holds the first column's narrows in 18 um
+# beside its 10 um of edge logic.
+set west_strip    28.0
 set south_strip   12.0
-set column_gap    12.0
-set spine         12.0
+set column_gap    18.0
+set spine         20.0
 set macro_grid_x  0.048
 set macro_grid_y  0.064
 
