@@ -105,6 +105,13 @@ route: global_route
 finish: route
 	$(STAGE) $(WORK) finish -- $(ORFS) do-finish do-gds
 
+# Timing ECO on the routed database, written as 5_4_eco.odb beside it. It is
+# not part of the chain yet: its detailed routing still passes over the
+# whole die and takes about an hour (runs/rpe_slice_eco_1.rst).
+.PHONY: eco
+eco:
+	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 # ----------------------------------------------------------------------------
 # Restart from one stage, keeping the databases before it
 # ----------------------------------------------------------------------------
