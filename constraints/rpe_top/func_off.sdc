@@ -20,9 +20,4 @@ hold_register u_cfg/clamp_column* 1
 source $constraints/drive.sdc
 source $constraints/ports.sdc
 source $constraints/crossings.sdc
-
-# Scan outputs
-# scan_out is sampled only in shift, where shift.sdc times it at the shift
-# period. In this mode it carries no data (interface datasheet, section
-# 11.3), so its paths are not timed here.
-set_false_path -to [get_ports scan_out*]
+source $constraints/scan_idle.sdc
