@@ -59,7 +59,7 @@ stage_files_global_place = flow/scripts/post_global_place.tcl flow/scripts/scan_
 stage_files_place        = flow/scripts/post_resize.tcl
 stage_files_cts          = $(wildcard flow/$(1)/clock.tcl)
 stage_files_scripts      = $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl flow/scripts/*.tcl)
-stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow/$(1)/clock.tcl flow/$(1)/wire_rc.tcl \
+stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow/$(1)/clock.tcl flow/$(1)/wire_rc.tcl flow/$(1)/clock_setup.tcl \
                            flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl
 stage_files_floorplan    = $(filter-out $(call stage_files_late,$(1)),$(call stage_files_scripts,$(1)))
 
@@ -167,10 +167,11 @@ abstract:
 # ----------------------------------------------------------------------------
 IMAGE_STAGE ?= 3_place
 IMAGE_FILE  ?= runs/$(BLOCK)_place.png
+IMAGE_WIDTH ?= 900
 
 .PHONY: image
 image:
-	QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=$(WORK)/results/$(IMAGE_STAGE).odb IMAGE_FILE=$(WORK)/image.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=$(WORK)/results/$(IMAGE_STAGE).odb IMAGE_FILE=$(WORK)/image.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  openroad -no_init -gui -exit flow/scripts/save_image.tcl
 	convert $(WORK)/image.png -resize 700x -colors 16 $(IMAGE_FILE)
 
@@ -276,7 +277,7 @@ top-place: top-global-place
 	$(STAGE) $(TOP_WORK) place --files $(stage_files_place) flow/rpe_top/wire_rc.tcl -- $(TOP_ORFS) $(DO_PLACE)
 
 top-cts: top-place
-	$(STAGE) $(TOP_WORK) cts --files $(call stage_files_cts,rpe_top) flow/rpe_top/wire_rc.tcl -- $(TOP_ORFS) do-cts
+	$(STAGE) $(TOP_WORK) cts --files $(call stage_files_cts,rpe_top) flow/rpe_top/wire_rc.tcl flow/rpe_top/clock_setup.tcl -- $(TOP_ORFS) do-cts
 
 top-global-route: top-cts
 	$(STAGE) $(TOP_WORK) global_route -- $(TOP_ORFS) do-5_1_grt
@@ -288,7 +289,7 @@ top-finish: top-route
 	$(STAGE) $(TOP_WORK) finish -- $(TOP_ORFS) do-finish do-gds
 
 top-image:
-	$(MAKE) image BLOCK=rpe_top IMAGE_FILE=runs/rpe_top_place.png
+	$(MAKE) image BLOCK=rpe_top WORK=$(TOP_WORK) IMAGE_WIDTH=3600 IMAGE_FILE=runs/rpe_top_place.png
 
 # ============================================================================
 # Own sign-off scripts

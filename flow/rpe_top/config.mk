@@ -67,7 +67,9 @@ export MAX_ROUTING_LAYER     = M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY = 0.60
+# The packers and merge stage of a column gather at the slices' drain pins,
+# and at 0.60 the clock tree's buffers found no site there (run r).
+export PLACE_DENSITY = 0.50
 
 # Routability inflation is kept off. Over the slices only M6 and M7 are open,
 # so the congestion estimate is high everywhere, and inflating cells inside
@@ -92,6 +94,15 @@ export PRE_DETAIL_PLACE_TCL  = $(RPE_FLOW)/legalize.tcl
 # The tree builder reads each slice's insertion delay from its Liberty view
 # (min and max clock tree path) and reaches the slice's clk pin that much
 # earlier than the top's own flops.
+#
+# The stock tree built 2,034 BUFx24 and 1,400 dummy loads for the 29,000
+# flops, and their pile-up in the spine left 216 cells without a site
+# (rpe_top_place_3, run r). The tree is built from BUFx4 to BUFx12 without
+# dummy loads, and kept off the slices.
+export PRE_CTS_TCL            = $(RPE_FLOW)/clock_setup.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
+                                -dont_use_dummy_load -root_buf BUFx12_ASAP7_75t_R \
+                                -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RPE_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN      = 10

@@ -75,57 +75,96 @@ dict for {name entry} $rpe_top_regions {
 }
 
 # ----------------------------------------------------------------------------
-# Gates between column registers
+# Cells that serve one column
 # ----------------------------------------------------------------------------
-# The RTL keeps some gates of a column's logic in rpe_cfg, such as the clamp
-# enables and the idle terms. Placed with rpe_cfg at the west edge, a path
-# from a spine register through them back to the same spine crossed the die
-# four times (-1.3 ns). So a gate of no region whose connected cells lie
-# mostly in one column region joins that region. Slice pins and nets of more
-# than 40 pins, such as resets and enables, are not counted, and three passes
-# let the choice run along short chains of gates.
-set column_groups {}
+# The RTL keeps some of a column's logic outside the units of its regions:
+# the inverter after each bus register's QN, the clamp enables and idle terms
+# in rpe_cfg, and the reset copies of each column in rpe_top. Placed at the
+# west edge by unit, a bus bit ran from its register at the spine to the west
+# strip and back (-477 ps). So a cell of no region whose nets lead mostly
+# into one column joins the region of that column that they reach most.
+# Each net scores the share of its other pins in each region, clock pins and
+# slice pins are not counted, and three passes let the choice run along
+# short chains of cells.
+set column_of {}
 foreach group [$block getGroups] {
-  if { [regexp {^(narrow|relay|spine)[0-9]$} [$group getName]] } {
-    lappend column_groups [$group getName]
+  if { [regexp {^(narrow|relay)([0-5])$} [$group getName] -> kind index] } {
+    dict set column_of [$group getName] [expr { $index % 3 }]
+  } elseif { [regexp {^spine([0-2])$} [$group getName] -> index] } {
+    dict set column_of [$group getName] $index
   }
 }
 set joined 0
 for { set pass 0 } { $pass < 3 } { incr pass } {
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { [$master isBlock] || [$master isSequential] || [$inst getGroup] != "NULL" } {
+  # Pins of each net, in all and by column region
+  array unset net_pins
+  array unset net_regions
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
       continue
     }
-    array unset votes
-    set total 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net == "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40 } {
+    set name [$net getName]
+    set pins 0
+    set regions {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
         continue
       }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if { $neighbour == $inst || [[$neighbour getMaster] isBlock] } {
-          continue
-        }
-        set group [$neighbour getGroup]
-        incr total
-        if { $group != "NULL" && [$group getName] in $column_groups } {
-          incr votes([$group getName])
-        }
+      incr pins
+      set group [$inst getGroup]
+      if { $group != "NULL" && [dict exists $column_of [$group getName]] } {
+        dict incr regions [$group getName]
       }
     }
-    foreach name [array names votes] {
-      if { 2 * $votes($name) > $total } {
-        [$block findGroup $name] addInst $inst
-        incr joined
-        break
+    set net_pins($name) $pins
+    set net_regions($name) $regions
+  }
+
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || [$inst getGroup] != "NULL" } {
+      continue
+    }
+    array unset score
+    array unset column_score
+    set nets 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] == "CLOCK" } {
+        continue
+      }
+      set others [expr { $net_pins([$net getName]) - 1 }]
+      if { $others <= 0 } {
+        continue
+      }
+      incr nets
+      dict for {name count} $net_regions([$net getName]) {
+        set share [expr { double($count) / $others }]
+        set score($name) [expr { [info exists score($name)] ? $score($name) + $share : $share }]
+        set column [dict get $column_of $name]
+        set column_score($column) [expr { [info exists column_score($column)] ? $column_score($column) + $share : $share }]
       }
     }
+    set best_column ""
+    foreach column [array names column_score] {
+      if { 2 * $column_score($column) >= $nets && ($best_column == "" || $column_score($column) > $column_score($best_column)) } {
+        set best_column $column
+      }
+    }
+    if { $best_column == "" } {
+      continue
+    }
+    set best ""
+    foreach name [array names score] {
+      if { [dict get $column_of $name] == $best_column && ($best == "" || $score($name) > $score($best)) } {
+        set best $name
+      }
+    }
+    [$block findGroup $best] addInst $inst
+    incr joined
   }
 }
-utl::info FLW 24 "$joined gates of no region joined the column region of their neighbours"
+utl::info FLW 24 "$joined cells of no region joined the column that their nets lead to"
 
 # ----------------------------------------------------------------------------
 # Cells of no column

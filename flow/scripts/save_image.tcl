@@ -5,8 +5,9 @@
 
 # Run with openroad -gui under QT_QPA_PLATFORM=offscreen. The offscreen view
 # has no size of its own, so the area is given explicitly. Below about 900
-# pixels across the slice the viewer drops the standard cells, so the picture
-# is drawn at 900 and reduced afterwards.
+# pixels across a slice the viewer drops the standard cells, so the picture
+# is drawn at 900 pixels a slice (IMAGE_WIDTH for the top) and reduced
+# afterwards.
 read_db $::env(IMAGE_SOURCE)
 
 set block [ord::get_db_block]
@@ -25,4 +26,8 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-save_image -area $area -width 900 $::env(IMAGE_FILE)
+set width 900
+if { [info exists ::env(IMAGE_WIDTH)] } {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -area $area -width $width $::env(IMAGE_FILE)
