@@ -85,9 +85,11 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
      - The top's registers do not fit the 12 um spine alone.
      - S
      - Narrows and packers also use the column gaps, the strips widen to about
-       20 um, and each region has a cell-area limit.
+       20 um, and each region has a cell-area limit. This was not enough: at
+       12 um no placement with the bus repeaters was legal, and the spine is
+       now 20 um and the gaps 18 um (a miss against the 12 um target).
      - The floorplan check in CI, and the placed area per region in
-       ``runs/``.
+       ``runs/rpe_top_place_3.rst``.
    * - R9
      - The top's instance estimate is below its own register count.
      - S
@@ -107,7 +109,8 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
      - S
      - The slice's M6 straps continue through the band at their normal pitch.
      - The early IR run on the slice grid (``make ir-early``): 0.21% on VDD
-       and 0.19% on VSS against 0.4% (estimate).
+       and 0.19% on VSS against 0.4% (estimate). Sign-off on the routed
+       slice: 0.351% (``runs/rpe_slice_final_2.rst``, estimate).
    * - R12
      - Shared bump array spacing gives about 3.0% at the top.
      - S
@@ -127,8 +130,8 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
      - M
      - The flow's SDC leaves ``scan_en`` free, and sign-off's ``shift`` holds
        it.
-     - Shift-mode hold at FF in sign-off: passes on the routed slice
-       (``runs/rpe_slice_final_1.rst``); the top is not routed yet.
+     - Shift-mode hold at FF in sign-off: passes on the routed slice, by
+       0.7 ps (``runs/rpe_slice_final_2.rst``); the top is not routed yet.
    * - R15
      - Waiting for ``idle`` while clamped ended at once.
      - M

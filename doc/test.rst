@@ -129,6 +129,8 @@ top    ``3_3_place_gp``, slice    32      slice chains as        pass    886 s
                                           of 2,099 to 2,100
 top    ``3_3_place_gp``, slice    32      as above               pass    760 s
        ``6_final``
+slice  ``6_final`` of             3       2,522 2,522 2,522      pass    130 s
+       ``rpe_slice_final_2``
 =====  =========================  ======  =====================  ======  ======
 
 At the top, 73,574 scan flip-flops are on the chains and 367 other

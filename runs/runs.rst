@@ -42,4 +42,14 @@ rpe_top_place_2 i      rpe_top    resizer     --       --        --        63k b
 rpe_top_place_2 j, k   rpe_top    global pl.  --       --        --        diverged    --   --          --
 rpe_top_place_2 m      rpe_top    global pl.  --       --        --        diverged    --   --          --
 rpe_top_place_2 n      rpe_top    legalizer   --       --        --        DPL stalled --   --          --
+rpe_top_place_3 o      rpe_top    legalizer   --       --        --        DPL failed  --   --          --
+rpe_top_place_3 p      rpe_top    placement   -1601.7  -2771850  --        --          --   18,346      36%
+rpe_top_place_3 r      rpe_top    placement   -824.5   -1979123  --        --          --   18,683      36%
+rpe_top_place_3 r      rpe_top    clock tree  --       --        --        DPL failed  --   --          --
+rpe_top_place_3 s      rpe_top    placement   -427.3   -69972    --        --          --   16,885      33%
+rpe_top_place_3 s      rpe_top    clock tree  -238.3   --        -392.3    --          --   --          --
+rpe_slice_final_2      rpe_slice  clock tree  0.0      0         +9.8      --          --   --          --
+rpe_slice_final_2      rpe_slice  global rt   -5.2     -7        --        0           --   --          --
+rpe_slice_final_2      rpe_slice  final       -21.1    -163      --        0           0    21,151      60%
+rpe_slice_final_2 s/o  rpe_slice  sign-off    +17.4    0         +0.7      --          0    21,151      60%
 =====================  =========  ==========  =======  ========  ========  ==========  ===  ==========  ======

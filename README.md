@@ -24,16 +24,25 @@ project's own checks).
 
 ## Status
 
-The slice has been taken through a first full pass to GDS and a whole
-`signoff run`, and then rebuilt with the fixes of that run and signed off
-again (runs/rpe_slice_final_1.rst). The rebuild closed gate simulation,
-structure, crossings and port buffering, and lost about 70 ps of setup
-slack, so it now misses setup and slew; its failures stand in
-`signoff/pending`. The top is still being
-placed with its own scan chains (runs/rpe_top_place_2.rst), and has no clock
-tree, route or GDS yet. The design is not signed off, and the RTL is not
-frozen. `make signoff` has not yet run from a clean checkout; its steps
-were run one at a time as the records say.
+The slice has had three full passes to GDS and a whole `signoff run`. The
+third (runs/rpe_slice_final_2.rst), with the select registers of its wide
+multiplexers copied per 32 bits, meets setup (+17.4 ps) and hold (+0.7 ps)
+in every mode and corner, and passes equivalence, the RTL comparison, IR,
+DRC, LVS and routing in sign-off. It still misses the slew limit on 14 pins
+of one scan-enable net by at most 9 ps at SS, and its utilization is 60%
+against 50%; both stand in `signoff/pending`.
+
+The top is placed legally at full size with its scan chains, but only on
+channels wider than the plan's 12 um: a 20 um spine and 18 um gaps (die
+760 x 353.7 um), since no placement at 12 um was legal
+(runs/rpe_top_place_3.rst). Its placed slack is -427 ps on ideal clocks, and
+its first clock tree, built by the stock tree builder, reached a latency of
+1.34 ns and 24,484 hold misses, so the top has no usable clock tree, route
+or GDS yet. A timing ECO on the routed database is scripted (`make eco`)
+but its detailed routing still covers the whole die, so it is not part of
+the flow (runs/rpe_slice_eco_1.rst). The design is not signed off, and the
+RTL is not frozen. `make signoff` has not yet run from a clean checkout; its
+steps were run one at a time as the records say.
 
 The table gives each target against the measured result and the run that gave
 it. Slack figures rest on the typical-only SRAM view and are estimates.
@@ -49,34 +58,35 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | parity read issue to write-back | 6 cycles | 3 | `rtl/rpe_parity.sv` |
 | coverage, slice | 90% lines and branches | 100%, 99.7% | `signoff run --only coverage`, 2026-12-25 |
 | coverage, top | 90% lines and branches | 99.8%, 99.6% | `signoff run --only coverage`, 2026-12-25 |
-| slice setup and hold, every mode and corner | 0 ps or better | first pass +15.9 ps, +2.1 ps; rebuilt -83.7 ps, -16.8 ps (open) | `runs/rpe_slice_final_1.rst` (sign-off) |
-| slice DRC, LVS, routing | clean | pass | `runs/rpe_slice_final_1.rst` |
-| slice IR drop | 0.4% | first pass 0.83% VDD; rebuilt 0.417% VDD, VSS within (open) | `runs/rpe_slice_final_1.rst` |
+| slice setup and hold, every mode and corner | 0 ps or better | +17.4 ps setup (func, SS), +0.7 ps hold (FF) | `runs/rpe_slice_final_2.rst` (sign-off) |
+| slice DRC, LVS, routing | clean | pass | `runs/rpe_slice_final_2.rst` |
+| slice IR drop | 0.4% | 0.351% (estimate, typical SRAM power) | `runs/rpe_slice_final_2.rst` (sign-off) |
 | top early IR, grid alone | 2.0% | 2.51% VDD, 4.57% VDD_EC, 2.24% VSS (open, estimate) | `make ir-early`, doc/specification.rst 7.2 |
-| slice gate simulation | every run | first pass 8 of 22; rebuilt, every run passes | `runs/rpe_slice_final_1.rst` |
+| slice gate simulation | every run | 22 of 22 | `runs/rpe_slice_final_2.rst` |
 | four-state acceptance and control runs | pass | pass (RTL and synthesized netlists) | `make fourstate`, doc/test.rst 7 |
-| scan shift through every chain | pass | pass: slice 3 chains, top 32 chains | `make scan-shift`, doc/test.rst |
-| top placed WNS, SS, OCV | -47 ps or better | not reached with scan chains in (open) | `runs/rpe_top_place_2.rst` |
-| slice utilization | 50% | 60% (open) | `runs/rpe_slice_final_1.rst` |
-| SLVT share | 25% at most | 3.8% (slice, final) | `make check-targets` |
-| slice cells at synthesis | 52,000 planned | 48,030 | `runs/rpe_slice_final_1.rst` |
+| scan shift through every chain | pass | pass: slice 3 chains (final netlist of `runs/rpe_slice_final_2.rst`), top 32 chains (a globally placed top of an earlier run, doc/test.rst 4) | `make scan-shift`, doc/test.rst |
+| top placed WNS, SS, OCV | -47 ps or better | -427.3 ps on ideal clocks (open) | `runs/rpe_top_place_3.rst`, run s |
+| slice utilization | 50% | 60.3% (open) | `runs/rpe_slice_final_2.rst` (sign-off) |
+| SLVT share | 25% at most | 6.0% (slice, final) | `make check-targets`, `runs/rpe_slice_final_2.rst` |
+| slice cells at synthesis | 52,000 planned | 44,922 | `runs/rpe_slice_final_2.rst` |
 | top cells at synthesis | 32,000 planned | 72,178 (open) | `runs/rpe_top_place_1.rst` |
-| scan chains | 3 per slice, 14 top | 2,454 to 2,455; 2,099 to 2,100 | floorplan check, `runs/rpe_top_place_2.rst` |
-| channels | 12 um at most | 11.97 to 11.99 um | `make check-targets` |
+| scan chains | 3 per slice, 14 top | 2,522 each (slice, final); 2,099 to 2,100 (top) | floorplan check, `runs/rpe_top_place_2.rst` |
+| channels | 12 um at most | spine 19.97 um, gaps 17.99 um (open) | `runs/rpe_top_place_3.rst` |
 | mutants, slice | 85% and 70% | 30 of 30, 19 of 20 | `signoff run --only mutants` |
 | mutants, top | 85% and 70% | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 
 Closed: the specification and review table, the full RTL with both benches,
 coverage and mutants in CI, constraints for every mode, the slice through
-GDS with timing, DRC and LVS passing in sign-off, the top's scan swap and
-stitch, and the project's own checks (scan shift, four-state runs, targets,
-flat timing, early IR, UPF). Open: the rebuilt slice with its fixes, the
-top from placement on, the top's cell count and slack, the slice's
-utilization, and IR at the top. Each open item stands in `signoff/pending`
-with its figure.
+GDS with timing, equivalence, IR, DRC and LVS passing in sign-off, the
+top's scan swap and stitch, a legal placement of the whole top, and the
+project's own checks (scan shift, four-state runs, targets, flat timing,
+early IR, UPF). Open: the slice's slew on one scan-enable net and its
+utilization, the top's channel width, cell count, clock tree and slack, its
+route and GDS, IR at the top, and the ECO stage. Each open item stands in
+`signoff/pending` with its figure.
 
 `runs/signoff.csv` holds the slice's main figures as written by
-`signoff run --record` on the rebuilt slice.
+`signoff run --record` on the slice of `runs/rpe_slice_final_2.rst`.
 
 The mutant check leaves survivors that no test allowed by the specification
 can show; the arguments are in `runs/mutants_1.rst`.
