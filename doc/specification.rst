@@ -341,6 +341,21 @@ top      VDD_EC  28.8 mV  4.57%      2.0%    ``u_slice3`` by the spine and west 
 top      VSS     14.1 mV  2.24%      2.0%    spine beside the west gap
 =======  ======  =======  =========  ======  =======================================
 
+On the 760 x 353.7 um floorplan of section 6.1 (run s of
+``runs/rpe_top_place_3.rst``, without ``IR_PLACED``), the top gave these
+drops (estimates).
+
+=======  ======  =======  =========  ======  =======================================
+Level    Net     Drop     Share      Limit   Worst point
+=======  ======  =======  =========  ======  =======================================
+top      VDD     61.7 mV  9.79%      2.0%    north-east corner of the east strip
+top      VDD_EC  25.3 mV  4.01%      2.0%    ``u_slice3`` by the spine and west strip
+top      VSS     13.5 mV  2.14%      2.0%    north-east corner of ``u_slice2``
+=======  ======  =======  =========  ======  =======================================
+
+The east strip now lies east of the last bump column (x 720 um), so it has
+no VDD bump of its own and is fed along the M8 and M9 straps from the spine.
+
 The slice is within its share. At the top every net is over its share, so
 the split of the plan does not hold at this estimate, and the misses stand
 open. The estimated density over the slices, 4.8 W/mm2, is 2.5 times the
