@@ -118,8 +118,9 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
        pad, shares of 0.4% and 2.0%.
      - Early IR run on the grid alone (``make ir-early``): the top misses,
        with 2.51% on VDD, 4.57% on VDD_EC and 2.24% on VSS against 2.0% on
-       the 740 um die, and 9.79%, 4.01% and 2.14% on the 760 um die, whose
-       east strip has no VDD bump (estimates at an assumed activity).
+       the 740 um die, and 3.77%, 5.50% and 2.14% on the 760 um die, whose
+       east strip is fed from two feeder sites (estimates at an assumed
+       activity).
        Sign-off's IR check on the routed top has not run.
    * - R13
      - The clamp enable's paths were timed in no mode.

@@ -348,13 +348,17 @@ drops (estimates).
 =======  ======  =======  =========  ======  =======================================
 Level    Net     Drop     Share      Limit   Worst point
 =======  ======  =======  =========  ======  =======================================
-top      VDD     61.7 mV  9.79%      2.0%    north-east corner of the east strip
-top      VDD_EC  25.3 mV  4.01%      2.0%    ``u_slice3`` by the spine and west strip
+top      VDD     23.8 mV  3.77%      2.0%    north-east corner of the east strip
+top      VDD_EC  34.7 mV  5.50%      2.0%    east edge of ``u_slice5``
 top      VSS     13.5 mV  2.14%      2.0%    north-east corner of ``u_slice2``
 =======  ======  =======  =========  ======  =======================================
 
-The east strip now lies east of the last bump column (x 720 um), so it has
-no VDD bump of its own and is fed along the M8 and M9 straps from the spine.
+The east strip lies east of the last bump column (x 720 um). Fed along the
+M8 and M9 straps from the spine alone, its far corner dropped 9.79% on VDD,
+so the supply site nearest to the middle of each row's strip takes VDD and
+feeds the strip through a feeder box, as for the column gaps. The two
+sites are taken from VDD_EC over the east slices, whose drop rose from
+4.01% to 5.50%.
 
 The slice is within its share. At the top every net is over its share, so
 the split of the plan does not hold at this estimate, and the misses stand

@@ -177,3 +177,16 @@ project's own script: a trunk from the clock pin at the foot of the west
 column gap to the spine, branches along the spine to each column, and the
 slices' clock pins met at their own insertion delay (246 to 330 ps at SS in
 their view), ahead of any further repair.
+
+8. Early IR on the wider die
+============================
+
+``make ir-early`` on the floorplan of run s (no placed density, activity
+0.5, estimate) read VDD 9.79%, VDD_EC 4.01% and VSS 2.14% against the 2.0%
+share. The VDD drop sat at the far corner of the east strip, which now lies
+east of the last bump column (x 720 um) and had no VDD bump. With a feeder
+site for each row's part of the strip, as for the column gaps
+(``bumps.tcl``), the run read VDD 3.77%, VDD_EC 5.50% (east edge of
+``u_slice5``, whose supply sites the feeders took) and VSS 2.14%. All three
+rails stay over their share, and the bump plan needs a column over each
+strip.

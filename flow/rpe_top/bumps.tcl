@@ -23,15 +23,19 @@ set top_boxes [list $spine_box $gap_box(0) $gap_box(1) \
   [list 0.0 0.0 $die_width $row_y(1)]]
 
 # ----------------------------------------------------------------------------
-# Gap feeders
+# Gap and strip feeders
 # ----------------------------------------------------------------------------
 # A column gap has no bump of its own, and fed from the spine alone its far
 # end dropped 37 mV. So the supply site nearest to the middle of each gap
 # half takes VDD, and a feeder box joins its pad to the gap on M8 and M9.
+# The east strip lies beyond the last bump column and is fed the same way,
+# after its far corner dropped 9.8%.
 set feeders     {}
 set feeder_boxes {}
-for { set g 0 } { $g < 2 } { incr g } {
-  lassign $gap_box($g) gap_x0 - gap_x1 -
+set fed_boxes [list $gap_box(0) $gap_box(1) \
+  [list [expr { $column_x(2) + $slice_width }] $row_y(1) $die_width [expr { $row_y(0) + $slice_height }]]]
+foreach fed_box $fed_boxes {
+  lassign $fed_box gap_x0 - gap_x1 -
   foreach row {0 1} {
     set middle_x [expr { ($gap_x0 + $gap_x1) / 2.0 }]
     set middle_y [expr { $row_y($row) + $slice_height / 2.0 }]

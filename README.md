@@ -61,7 +61,7 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | slice setup and hold, every mode and corner | 0 ps or better | +17.4 ps setup (func, SS), +0.7 ps hold (FF) | `runs/rpe_slice_final_2.rst` (sign-off) |
 | slice DRC, LVS, routing | clean | pass | `runs/rpe_slice_final_2.rst` |
 | slice IR drop | 0.4% | 0.351% (estimate, typical SRAM power) | `runs/rpe_slice_final_2.rst` (sign-off) |
-| top early IR, grid alone | 2.0% | 9.79% VDD (east strip without a VDD bump), 4.01% VDD_EC, 2.14% VSS on the 760 um die (open, estimate) | `make ir-early`, doc/specification.rst 7.2 |
+| top early IR, grid alone | 2.0% | 3.77% VDD, 5.50% VDD_EC, 2.14% VSS on the 760 um die (open, estimate) | `make ir-early`, doc/specification.rst 7.2 |
 | slice gate simulation | every run | 22 of 22 | `runs/rpe_slice_final_2.rst` |
 | four-state acceptance and control runs | pass | pass (RTL and synthesized netlists) | `make fourstate`, doc/test.rst 7 |
 | scan shift through every chain | pass | pass: slice 3 chains (final netlist of `runs/rpe_slice_final_2.rst`), top 32 chains (a globally placed top of an earlier run, doc/test.rst 4) | `make scan-shift`, doc/test.rst |
