@@ -29,8 +29,9 @@ third (runs/rpe_slice_final_2.rst), with the select registers of its wide
 multiplexers copied per 32 bits, meets setup (+17.4 ps) and hold (+0.7 ps)
 in every mode and corner, and passes equivalence, the RTL comparison, IR,
 DRC, LVS and routing in sign-off. It still misses the slew limit on 14 pins
-of one scan-enable net by at most 9 ps at SS, and its utilization is 60%
-against 50%; both stand in `signoff/pending`.
+of one scan-enable net by at most 9 ps at SS, its clock skew in the
+project's target check is 104.9 ps against 94.1 ps, and its utilization is
+60% against 50%; each stands in `signoff/pending`.
 
 The top is placed legally at full size with its scan chains, but only on
 channels wider than the plan's 12 um: a 20 um spine and 18 um gaps (die
