@@ -60,6 +60,7 @@ stage_files_place        = flow/scripts/post_resize.tcl
 stage_files_cts          = $(wildcard flow/$(1)/clock.tcl)
 stage_files_scripts      = $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl flow/scripts/*.tcl)
 stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow/$(1)/clock.tcl flow/$(1)/wire_rc.tcl flow/$(1)/clock_setup.tcl \
+                           flow/$(1)/clock_trunk.tcl \
                            flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl
 stage_files_floorplan    = $(filter-out $(call stage_files_late,$(1)),$(call stage_files_scripts,$(1)))
 
@@ -277,7 +278,7 @@ top-place: top-global-place
 	$(STAGE) $(TOP_WORK) place --files $(stage_files_place) flow/rpe_top/wire_rc.tcl -- $(TOP_ORFS) $(DO_PLACE)
 
 top-cts: top-place
-	$(STAGE) $(TOP_WORK) cts --files $(call stage_files_cts,rpe_top) flow/rpe_top/wire_rc.tcl flow/rpe_top/clock_setup.tcl -- $(TOP_ORFS) do-cts
+	$(STAGE) $(TOP_WORK) cts --files $(call stage_files_cts,rpe_top) flow/rpe_top/wire_rc.tcl flow/rpe_top/clock_setup.tcl flow/rpe_top/clock_trunk.tcl -- $(TOP_ORFS) do-cts
 
 top-global-route: top-cts
 	$(STAGE) $(TOP_WORK) global_route -- $(TOP_ORFS) do-5_1_grt
@@ -285,8 +286,12 @@ top-global-route: top-cts
 top-route: top-global-route
 	$(STAGE) $(TOP_WORK) route -- $(TOP_ORFS) $(DO_ROUTE)
 
+# The GDS takes in the slice's own, so that the top's stream holds the whole
+# layout that sign-off reads.
+TOP_SLICE_GDS = build/rpe_slice/results/6_final.gds
+
 top-finish: top-route
-	$(STAGE) $(TOP_WORK) finish -- $(TOP_ORFS) do-finish do-gds
+	$(STAGE) $(TOP_WORK) finish --files $(TOP_SLICE_GDS) -- $(TOP_ORFS) do-finish do-gds ADDITIONAL_GDS=$(abspath $(TOP_SLICE_GDS))
 
 top-image:
 	$(MAKE) image BLOCK=rpe_top WORK=$(TOP_WORK) IMAGE_WIDTH=3600 IMAGE_FILE=runs/rpe_top_place.png
