@@ -12,4 +12,25 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 trunk_balance 3
 
-repair_on_built_tree $::env(BLOCK_SDC)
+# ----------------------------------------------------------------------------
+# Setup, then hold
+# ----------------------------------------------------------------------------
+# Hold repair on the first balanced tree reached the resizer's buffer limit
+# (RSZ-0060, 18,593 buffers) and ended the stage without a database. It runs
+# with twice the limit, and a repair that still stops there leaves its misses
+# to the repair after global routing and to sign-off, with a warning here.
+estimate_parasitics -placement
+repair_timing_helper -setup
+if { [catch { repair_timing_helper -hold -max_buffer_percent 40 } message] } {
+  utl::warn FLW 410 "hold repair stopped: $message"
+}
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

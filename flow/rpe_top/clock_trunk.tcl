@@ -14,9 +14,10 @@
 #   - a climb from the clk port up its column gap to the spine;
 #   - a backbone along the middle of the spine, east and west, with a
 #     repeater every trunk_step microns;
-#   - a leaf tap for each zone of the top's clock sinks (each strip and gap
-#     north, middle and south, each column's spine and south strip), reached
-#     from the nearest backbone repeater by a branch through its channel;
+#   - a branch for each zone of the top's clock sinks (each strip and gap
+#     north, middle and south, each column's spine and south strip) from the
+#     nearest backbone repeater through its channel, ending in a leaf tap for
+#     the zone's registers and one for each size of its clock gates' trees;
 #   - one branch buffer beside each slice's clk pin.
 # Every register, clock gate and macro pin of clk moves from the port's net
 # to its zone's tap, and the tree builder then builds only below the taps
@@ -128,8 +129,25 @@ set port [lindex [$root_net getBTerms] 0]
 lassign [iterm_center $port] root_x root_y
 set ::trunk_buffers 0
 
+# Within a zone, registers and clock gates take separate taps, and the gates
+# go by the size of the tree behind them, so that the balance after the tree
+# can delay each group alone. In the first trial one tap fed both, and the
+# registers of the output stage were clocked 265 ps before those behind its
+# gate (runs/rpe_top_clock_1.rst).
+proc sink_class { iterm } {
+  set inst [$iterm getInst]
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    return R
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set count [expr { $gated == "NULL" ? 1 : max(1, [llength [$gated getITerms]] - 1) }]
+  return G[expr { int(round(log($count) / log(4))) }]
+}
+
 array unset zone_sinks
-array unset zone_sum_y
+array unset sum_x
+array unset sum_y
+array unset group_sinks
 set slice_pins {}
 foreach iterm [$root_net getITerms] {
   if { [$iterm isOutputSignal] } {
@@ -141,9 +159,13 @@ foreach iterm [$root_net getITerms] {
   }
   lassign [iterm_center $iterm] x y
   set zone [clock_zone $x $y]
+  set group ${zone}_[sink_class $iterm]
   lappend zone_sinks($zone) $iterm
-  set zone_sum_y($zone) [expr { [info exists zone_sum_y($zone)] ? $zone_sum_y($zone) + $y : $y }]
-  set zone_sum_x($zone) [expr { [info exists zone_sum_x($zone)] ? $zone_sum_x($zone) + $x : $x }]
+  lappend group_sinks($group) $iterm
+  foreach key [list $zone $group] {
+    set sum_x($key) [expr { [info exists sum_x($key)] ? $sum_x($key) + $x : $x }]
+    set sum_y($key) [expr { [info exists sum_y($key)] ? $sum_y($key) + $y : $y }]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -180,37 +202,46 @@ proc backbone_at { x } {
 # ----------------------------------------------------------------------------
 # Leaf taps
 # ----------------------------------------------------------------------------
-# A tap stands at its sinks' mean position, held in its channel: strips and
-# gaps at their middle line, spine zones on the spine's middle line. Its
-# branch leaves the backbone at the nearest repeater and runs along the
-# channel to it.
-set ::trunk_taps {}
-foreach zone [lsort [array names zone_sinks]] {
-  set sinks $zone_sinks($zone)
-  set count [llength $sinks]
-  set tap_x [expr { $zone_sum_x($zone) / $count }]
-  set tap_y [expr { $zone_sum_y($zone) / $count }]
+# A zone's branch leaves the backbone at the nearest repeater and runs along
+# its channel to the zone's mean sink position, held in the channel: strips
+# and gaps at their middle line, spine zones on the spine's middle line. Each
+# group's tap stands at its own sinks' mean position, fed from the branch's
+# end.
+proc channel_point { zone x y } {
+  global west_x east_x gap_x spine_y
   switch -glob $zone {
-    W*  { set tap_x $west_x }
-    E*  { set tap_x $east_x }
-    G0* { set tap_x $gap_x(0) }
-    G1* { set tap_x $gap_x(1) }
+    W*  { set x $west_x }
+    E*  { set x $east_x }
+    G0* { set x $gap_x(0) }
+    G1* { set x $gap_x(1) }
   }
   if { [string index $zone end] eq "M" } {
-    set tap_y $spine_y
+    set y $spine_y
   }
-  lassign [backbone_at $tap_x] node_x node_net
-  set net [trunk_run clk_branch_$zone $node_net $node_x $spine_y $tap_x $spine_y]
-  if { abs($tap_y - $spine_y) > 1.0 } {
-    set net [trunk_run clk_branch_${zone}_v $net $tap_x $spine_y $tap_x $tap_y]
+  return [list $x $y]
+}
+
+set ::trunk_taps {}
+foreach zone [lsort [array names zone_sinks]] {
+  set count [llength $zone_sinks($zone)]
+  lassign [channel_point $zone [expr { $sum_x($zone) / $count }] [expr { $sum_y($zone) / $count }]] branch_x branch_y
+  lassign [backbone_at $branch_x] node_x node_net
+  set net [trunk_run clk_branch_$zone $node_net $node_x $spine_y $branch_x $spine_y]
+  if { abs($branch_y - $spine_y) > 1.0 } {
+    set net [trunk_run clk_branch_${zone}_v $net $branch_x $spine_y $branch_x $branch_y]
   }
-  set tap_net [trunk_buffer_at clk_tap_$zone $::tap_master $net $tap_x $tap_y]
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $tap_net
+  foreach group [lsort [array names group_sinks ${zone}_*]] {
+    set sinks $group_sinks($group)
+    set count [llength $sinks]
+    lassign [channel_point $zone [expr { $sum_x($group) / $count }] [expr { $sum_y($group) / $count }]] tap_x tap_y
+    set tap_net [trunk_buffer_at clk_tap_$group $::tap_master $net $tap_x $tap_y]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend ::trunk_taps [list $group clk_tap_$group [$tap_net getName] $count]
+    utl::info FLW 403 [format "clock tap %-7s at (%6.1f, %6.1f) um, %5d sinks" $group $tap_x $tap_y $count]
   }
-  lappend ::trunk_taps [list $zone clk_tap_$zone [$tap_net getName] $count]
-  utl::info FLW 403 [format "clock tap %-4s at (%6.1f, %6.1f) um, %5d sinks" $zone $tap_x $tap_y $count]
 }
 
 # ----------------------------------------------------------------------------
