@@ -113,3 +113,34 @@ between them.
 Each zone now has a tap for its registers and one for each size of clock
 gate tree (rounded to a power of four), fed from the zone's branch, 33 taps
 in all, and the balance treats each alone.
+
+5. Run t: taps by zone and class
+================================
+
+With separate taps for registers and for each size of clock gate tree, run
+t's CTS stage built 76 trunk buffers and 33 taps, and the balance added 253
+pads. Before the last round the 33 taps and six slices stood between
+870.6 ps and 902.5 ps at the slow corner (slice insertion 292.0 ps).
+
+=================================  =============  ==============
+Figure (slow corner, estimate)     First tree     Taps by class
+=================================  =============  ==============
+pad buffers                        162            253
+register arrival, latest (ps)      961.8          902.5
+setup WNS after repair (ps)        -107.4         -147.0
+setup TNS after repair (ns)        -1.55          -1.61
+hold endpoints before repair       20,289         19,138
+hold buffers                       18,593, stop   21,401
+hold WNS after repair (ps)         --             -63.1
+hold TNS after repair (ns)         --             -28.7
+=================================  =============  ==============
+
+The remaining hold misses are port paths into the ingress registers. The
+balance works on slow-corner arrivals, and at the fast corner the taps part
+again: ``u_ingress/config_data[464]`` on the west strip's north register tap
+is clocked at 524.8 ps there, 91 ps after the mean arrival that its input
+budget counts from (433.6 ps). The pads are cells alone, while the trunk is
+mostly wire, and the two scale differently between the corners. The next
+step is to pad with trunk stages (a buffer and its length of wire) rather
+than with BUFx4 pads, so that every tap's path has the same make-up, and to
+judge the balance at both corners.

@@ -5,6 +5,10 @@
 include = "signoff/rpe_top.limits.toml"
 design  = "design.json"
 
+# The top holds six slices and about 110,000 cells of its own, and its
+# extraction, timing and layout checks need longer than the default time-outs.
+patience = 4
+
 [files]
 synth = "build/rpe_top/results/1_synth.v"
 odb   = "build/rpe_top/results/6_final.odb"
