@@ -157,11 +157,14 @@ fakeram_256x128 macro has a typical view only, so its delays are derated by
 ----------
 
 ``rst_n`` is synchronized in the top by two flip-flops and distributed through
-one register to the top's logic and, combined with SLICE_RESET, to each
-slice's ``rst_n`` pin. Each slice registers its ``rst_n`` once more and uses
-it as a synchronous reset. Every ``clk`` register has a synchronous reset or
-none, because no ASAP7 scan flip-flop has an asynchronous reset. The TAP
-registers use ``trst_n`` asynchronously and are not scanned.
+one register to the top's logic and, combined with SLICE_RESET, to each slice's
+``rst_n`` pin. Each slice registers its ``rst_n`` once more and uses it as a
+synchronous reset. The top's distribution register is copied for every block
+that the floorplan places on its own, and each copy loads the synchronizer
+output, so every top register sees the same latency and no copy has to reach
+across the die. Every ``clk`` register has a synchronous reset or none, because
+no ASAP7 scan flip-flop has an asynchronous reset. The TAP registers use
+``trst_n`` asynchronously and are not scanned.
 
 The minimum lengths follow from these paths. ``rst_n`` passes the 2-stage
 synchronizer, the distribution register, the slice boundary register and the

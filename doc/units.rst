@@ -12,11 +12,13 @@ Emden-RPE unit boundaries
 
 Every unit is a SystemVerilog module in ``rtl/``, one module per file, named as
 the file. Every ``clk`` register has a synchronous reset or none. Unit ports
-``clk`` and ``rst_n`` are the clock and the synchronous active-low reset. SRAM,
-clock-gate, synchronizer and clamp cells are reached only through the wrappers
-``rpe_sram``, ``rpe_clock_gate``, ``rpe_sync``, ``rpe_and_cell`` and
-``rpe_or_cell``. ``rpe_slice`` has one parameter, ``LANES`` (8 or 16, default
-16), and ``rpe_top`` instantiates it with no override.
+``clk`` and ``rst_n`` are the clock and the synchronous active-low reset. Some
+top units take further copies of the reset on input ports ending in ``_rst_n``
+(section 4.5). SRAM, clock-gate, synchronizer and clamp cells are reached only
+through the wrappers ``rpe_sram``, ``rpe_clock_gate``, ``rpe_sync``,
+``rpe_and_cell`` and ``rpe_or_cell``. ``rpe_slice`` has one parameter,
+``LANES`` (8 or 16, default 16), and ``rpe_top`` instantiates it with no
+override.
 
 2. Wrappers
 ===========
@@ -373,3 +375,30 @@ a data path.
 MBIST_CTRL update register, which Test-Logic-Reset and ``trst_n`` clear. The
 instruction and data registers are updated on the rising edge of ``tck`` that
 leaves Update-IR or Update-DR.
+
+4.5 Reset distribution
+----------------------
+
+``rpe_top`` registers the synchronized ``rst_n`` once for distribution, in one
+``(* keep *)`` register per block that the floorplan places on its own. Every
+copy loads the synchronizer output directly, so every register of the top is
+cleared the same number of cycles after ``rst_n``, and the keep attribute
+stops synthesis from merging the copies. The units take them on these ports.
+
+==========  ===========================  ======  ====================================================
+Unit        Port                         Copies  Registers reset
+==========  ===========================  ======  ====================================================
+ingress     ``rst_n``                    1       west edge registers, credit return and drop counters
+ingress     ``column_rst_n[2:0]``        3       valid register of column ``c`` and its ``bus_valid``
+cfg         ``rst_n``                    1       every register of ``rpe_cfg``
+narrow      ``rst_n``                    6       pointers, count and slice port registers
+narrow      ``group_rst_n[3:0]``         24      select register of group ``g``
+egress      ``packer_rst_n[5:0]``        6       packer of slice ``s``
+egress      ``verdict_rst_n[5:0]``       6       verdict buffer of slice ``s``
+egress      ``chain_rst_n[2:0]``         3       parity merge stage of column ``c``
+egress      ``status_rst_n[2:0]``        3       status merge stage of column ``c``
+egress      ``output_rst_n``             1       east output stage and ``egr_sts_valid``
+==========  ===========================  ======  ====================================================
+
+The narrow copies are counted over the six narrows. All 54 copies are stages
+of the top's scan chains.

@@ -5,7 +5,11 @@
 
 module rpe_egress (
   input  logic                clk,
-  input  logic                rst_n,
+  input  logic [5:0]          packer_rst_n,
+  input  logic [2:0]          chain_rst_n,
+  input  logic                output_rst_n,
+  input  logic [5:0]          verdict_rst_n,
+  input  logic [2:0]          status_rst_n,
   input  logic                scan_en,
 
   input  logic [5:0]          drn_valid,
@@ -49,7 +53,7 @@ module rpe_egress (
       .SLICE (3'(s))
     ) u_packer (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (packer_rst_n[s]),
       .scan_en    (scan_en),
       .drn_valid  (drn_valid[s]),
       .drn_ready  (drn_ready[s]),
@@ -83,7 +87,7 @@ module rpe_egress (
       .UPSTREAM_WEIGHT (2 * c)
     ) u_stage (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (chain_rst_n[c]),
       .scan_en   (scan_en),
       .up_valid       (chain_valid[c]),
       .up_valid_next  (chain_valid_next[c]),
@@ -116,7 +120,7 @@ module rpe_egress (
     .LOCAL_INPUTS    (1'b0)
   ) u_output (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (output_rst_n),
     .scan_en   (scan_en),
     .up_valid       (chain_valid[3]),
     .up_valid_next  (chain_valid_next[3]),
@@ -155,7 +159,7 @@ module rpe_egress (
       .SLICE (3'(s))
     ) u_buffer (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (verdict_rst_n[s]),
       .scan_en    (scan_en),
       .vrd_valid  (vrd_valid[s]),
       .vrd_ready  (vrd_ready[s]),
@@ -189,7 +193,7 @@ module rpe_egress (
       .UPSTREAM_WEIGHT (2 * c)
     ) u_stage (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (status_rst_n[c]),
       .scan_en   (scan_en),
       .up_valid       (status_valid[c]),
       .up_valid_next  (status_valid_next[c]),
@@ -212,7 +216,7 @@ module rpe_egress (
 
   // East edge status register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!output_rst_n) begin
       egr_sts_valid <= 1'b0;
     end else begin
       egr_sts_valid <= status_valid[3];

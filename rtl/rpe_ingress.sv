@@ -6,6 +6,7 @@
 module rpe_ingress (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic [2:0]           column_rst_n,
   input  logic                 clamp,
 
   input  logic                 ing_tvalid,
@@ -102,15 +103,19 @@ module rpe_ingress (
   // Column bus
   // ==========================================================================
 
+  // Each column's valid register takes the reset copy of its column
   logic [2:0][5:0] column_valid;
+  logic [2:0][5:0] column_next;
+
+  assign column_next = {column_valid[1], column_valid[0], slice_select};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      column_valid <= '0;
-    end else begin
-      column_valid[0] <= slice_select;
-      column_valid[1] <= column_valid[0];
-      column_valid[2] <= column_valid[1];
+    for (int c = 0; c < 3; c++) begin
+      if (!column_rst_n[c]) begin
+        column_valid[c] <= '0;
+      end else begin
+        column_valid[c] <= column_next[c];
+      end
     end
   end
 

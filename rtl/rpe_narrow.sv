@@ -6,6 +6,7 @@
 module rpe_narrow (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [3:0]   group_rst_n,
   input  logic         scan_en,
   input  logic         clamp,
 
@@ -125,7 +126,8 @@ module rpe_narrow (
   // The entry and sub-beat select is decoded a cycle early into a one-hot
   // register, with its own copy for every 32 data bits, so no select drives
   // more than 32 gates along the narrow's strip. The keep attribute stops
-  // synthesis from merging the copies.
+  // synthesis from merging the copies. Each group takes its own copy of the
+  // reset, because one reset register for all 64 select bits missed setup.
   logic [15:0]  select_next;
   logic [127:0] sub_data;
 
@@ -143,7 +145,7 @@ module rpe_narrow (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!group_rst_n[g]) begin
         select <= 16'h0001;
       end else begin
         select <= select_next;

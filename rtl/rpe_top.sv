@@ -45,13 +45,21 @@ module rpe_top (
 
   // rst_n is synchronized, then registered once for distribution. Every clk
   // register takes it as a synchronous reset. The distribution register is
-  // copied for each unit, so that no single copy has to reach across the die
-  // in one cycle. The copies keep the same latency.
-  logic reset_sync_n;
-  logic ingress_rst_n;
-  logic cfg_rst_n;
-  logic egress_rst_n;
-  logic [5:0] narrow_rst_n;
+  // copied for each block that the floorplan places on its own, so that no
+  // copy has to reach across the die. Every copy loads reset_sync_n, so the
+  // latency is the same everywhere, and keep stops synthesis from merging
+  // the copies.
+  logic            reset_sync_n;
+  logic            ingress_rst_n;
+  logic [2:0]      column_rst_n;
+  logic            cfg_rst_n;
+  logic [5:0]      packer_rst_n;
+  logic [2:0]      chain_rst_n;
+  logic            output_rst_n;
+  logic [5:0]      verdict_rst_n;
+  logic [2:0]      status_rst_n;
+  logic [5:0]      narrow_rst_n;
+  logic [5:0][3:0] group_rst_n;
 
   rpe_sync u_reset_sync (
     .clk (clk),
@@ -59,9 +67,17 @@ module rpe_top (
     .q   (reset_sync_n)
   );
 
+  // Ingress and configuration copies
   (* keep *)
   always_ff @(posedge clk) begin
     ingress_rst_n <= reset_sync_n;
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_column_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_rst_n[c] <= reset_sync_n;
+    end
   end
 
   (* keep *)
@@ -69,15 +85,48 @@ module rpe_top (
     cfg_rst_n <= reset_sync_n;
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    egress_rst_n <= reset_sync_n;
+  // Egress copies
+  for (genvar s = 0; s < 6; s++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      packer_rst_n[s] <= reset_sync_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      verdict_rst_n[s] <= reset_sync_n;
+    end
   end
 
+  for (genvar c = 0; c < 3; c++) begin : g_stage_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      chain_rst_n[c] <= reset_sync_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      status_rst_n[c] <= reset_sync_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    output_rst_n <= reset_sync_n;
+  end
+
+  // Narrow copies
   for (genvar n = 0; n < 6; n++) begin : g_narrow_reset
     (* keep *)
     always_ff @(posedge clk) begin
       narrow_rst_n[n] <= reset_sync_n;
+    end
+
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      (* keep *)
+      always_ff @(posedge clk) begin
+        group_rst_n[n][g] <= reset_sync_n;
+      end
     end
   end
 
@@ -157,6 +206,7 @@ module rpe_top (
   rpe_ingress u_ingress (
     .clk            (clk),
     .rst_n          (ingress_rst_n),
+    .column_rst_n   (column_rst_n),
     .clamp          (clamp),
     .ing_tvalid     (ing_tvalid),
     .ing_tdata      (ing_tdata),
@@ -203,117 +253,123 @@ module rpe_top (
   // ==========================================================================
 
   rpe_narrow u_narrow0 (
-    .clk       (clk),
-    .rst_n     (narrow_rst_n[0]),
-    .scan_en   (scan_en),
-    .clamp     (clamp_column[0]),
-    .bus_valid (bus_valid[0]),
-    .bus_data  (bus_data[0]),
-    .bus_index (bus_index[0]),
-    .bus_last  (bus_last[0]),
-    .in_valid  (in_valid[0]),
-    .in_ready  (in_ready[0]),
-    .in_data   (in_data[0]),
-    .in_keep   (in_keep[0]),
-    .in_last   (in_last[0]),
-    .credit    (narrow_credit[0]),
-    .drop      (narrow_drop[0]),
-    .empty     (narrow_empty[0])
+    .clk         (clk),
+    .rst_n       (narrow_rst_n[0]),
+    .group_rst_n (group_rst_n[0]),
+    .scan_en     (scan_en),
+    .clamp       (clamp_column[0]),
+    .bus_valid   (bus_valid[0]),
+    .bus_data    (bus_data[0]),
+    .bus_index   (bus_index[0]),
+    .bus_last    (bus_last[0]),
+    .in_valid    (in_valid[0]),
+    .in_ready    (in_ready[0]),
+    .in_data     (in_data[0]),
+    .in_keep     (in_keep[0]),
+    .in_last     (in_last[0]),
+    .credit      (narrow_credit[0]),
+    .drop        (narrow_drop[0]),
+    .empty       (narrow_empty[0])
   );
 
   rpe_narrow u_narrow1 (
-    .clk       (clk),
-    .rst_n     (narrow_rst_n[1]),
-    .scan_en   (scan_en),
-    .clamp     (clamp_column[1]),
-    .bus_valid (bus_valid[1]),
-    .bus_data  (bus_data[1]),
-    .bus_index (bus_index[1]),
-    .bus_last  (bus_last[1]),
-    .in_valid  (in_valid[1]),
-    .in_ready  (in_ready[1]),
-    .in_data   (in_data[1]),
-    .in_keep   (in_keep[1]),
-    .in_last   (in_last[1]),
-    .credit    (narrow_credit[1]),
-    .drop      (narrow_drop[1]),
-    .empty     (narrow_empty[1])
+    .clk         (clk),
+    .rst_n       (narrow_rst_n[1]),
+    .group_rst_n (group_rst_n[1]),
+    .scan_en     (scan_en),
+    .clamp       (clamp_column[1]),
+    .bus_valid   (bus_valid[1]),
+    .bus_data    (bus_data[1]),
+    .bus_index   (bus_index[1]),
+    .bus_last    (bus_last[1]),
+    .in_valid    (in_valid[1]),
+    .in_ready    (in_ready[1]),
+    .in_data     (in_data[1]),
+    .in_keep     (in_keep[1]),
+    .in_last     (in_last[1]),
+    .credit      (narrow_credit[1]),
+    .drop        (narrow_drop[1]),
+    .empty       (narrow_empty[1])
   );
 
   rpe_narrow u_narrow2 (
-    .clk       (clk),
-    .rst_n     (narrow_rst_n[2]),
-    .scan_en   (scan_en),
-    .clamp     (clamp_column[2]),
-    .bus_valid (bus_valid[2]),
-    .bus_data  (bus_data[2]),
-    .bus_index (bus_index[2]),
-    .bus_last  (bus_last[2]),
-    .in_valid  (in_valid[2]),
-    .in_ready  (in_ready[2]),
-    .in_data   (in_data[2]),
-    .in_keep   (in_keep[2]),
-    .in_last   (in_last[2]),
-    .credit    (narrow_credit[2]),
-    .drop      (narrow_drop[2]),
-    .empty     (narrow_empty[2])
+    .clk         (clk),
+    .rst_n       (narrow_rst_n[2]),
+    .group_rst_n (group_rst_n[2]),
+    .scan_en     (scan_en),
+    .clamp       (clamp_column[2]),
+    .bus_valid   (bus_valid[2]),
+    .bus_data    (bus_data[2]),
+    .bus_index   (bus_index[2]),
+    .bus_last    (bus_last[2]),
+    .in_valid    (in_valid[2]),
+    .in_ready    (in_ready[2]),
+    .in_data     (in_data[2]),
+    .in_keep     (in_keep[2]),
+    .in_last     (in_last[2]),
+    .credit      (narrow_credit[2]),
+    .drop        (narrow_drop[2]),
+    .empty       (narrow_empty[2])
   );
 
   rpe_narrow u_narrow3 (
-    .clk       (clk),
-    .rst_n     (narrow_rst_n[3]),
-    .scan_en   (scan_en),
-    .clamp     (clamp_column[0]),
-    .bus_valid (bus_valid[3]),
-    .bus_data  (bus_data[0]),
-    .bus_index (bus_index[0]),
-    .bus_last  (bus_last[0]),
-    .in_valid  (in_valid[3]),
-    .in_ready  (in_ready[3]),
-    .in_data   (in_data[3]),
-    .in_keep   (in_keep[3]),
-    .in_last   (in_last[3]),
-    .credit    (narrow_credit[3]),
-    .drop      (narrow_drop[3]),
-    .empty     (narrow_empty[3])
+    .clk         (clk),
+    .rst_n       (narrow_rst_n[3]),
+    .group_rst_n (group_rst_n[3]),
+    .scan_en     (scan_en),
+    .clamp       (clamp_column[0]),
+    .bus_valid   (bus_valid[3]),
+    .bus_data    (bus_data[0]),
+    .bus_index   (bus_index[0]),
+    .bus_last    (bus_last[0]),
+    .in_valid    (in_valid[3]),
+    .in_ready    (in_ready[3]),
+    .in_data     (in_data[3]),
+    .in_keep     (in_keep[3]),
+    .in_last     (in_last[3]),
+    .credit      (narrow_credit[3]),
+    .drop        (narrow_drop[3]),
+    .empty       (narrow_empty[3])
   );
 
   rpe_narrow u_narrow4 (
-    .clk       (clk),
-    .rst_n     (narrow_rst_n[4]),
-    .scan_en   (scan_en),
-    .clamp     (clamp_column[1]),
-    .bus_valid (bus_valid[4]),
-    .bus_data  (bus_data[1]),
-    .bus_index (bus_index[1]),
-    .bus_last  (bus_last[1]),
-    .in_valid  (in_valid[4]),
-    .in_ready  (in_ready[4]),
-    .in_data   (in_data[4]),
-    .in_keep   (in_keep[4]),
-    .in_last   (in_last[4]),
-    .credit    (narrow_credit[4]),
-    .drop      (narrow_drop[4]),
-    .empty     (narrow_empty[4])
+    .clk         (clk),
+    .rst_n       (narrow_rst_n[4]),
+    .group_rst_n (group_rst_n[4]),
+    .scan_en     (scan_en),
+    .clamp       (clamp_column[1]),
+    .bus_valid   (bus_valid[4]),
+    .bus_data    (bus_data[1]),
+    .bus_index   (bus_index[1]),
+    .bus_last    (bus_last[1]),
+    .in_valid    (in_valid[4]),
+    .in_ready    (in_ready[4]),
+    .in_data     (in_data[4]),
+    .in_keep     (in_keep[4]),
+    .in_last     (in_last[4]),
+    .credit      (narrow_credit[4]),
+    .drop        (narrow_drop[4]),
+    .empty       (narrow_empty[4])
   );
 
   rpe_narrow u_narrow5 (
-    .clk       (clk),
-    .rst_n     (narrow_rst_n[5]),
-    .scan_en   (scan_en),
-    .clamp     (clamp_column[2]),
-    .bus_valid (bus_valid[5]),
-    .bus_data  (bus_data[2]),
-    .bus_index (bus_index[2]),
-    .bus_last  (bus_last[2]),
-    .in_valid  (in_valid[5]),
-    .in_ready  (in_ready[5]),
-    .in_data   (in_data[5]),
-    .in_keep   (in_keep[5]),
-    .in_last   (in_last[5]),
-    .credit    (narrow_credit[5]),
-    .drop      (narrow_drop[5]),
-    .empty     (narrow_empty[5])
+    .clk         (clk),
+    .rst_n       (narrow_rst_n[5]),
+    .group_rst_n (group_rst_n[5]),
+    .scan_en     (scan_en),
+    .clamp       (clamp_column[2]),
+    .bus_valid   (bus_valid[5]),
+    .bus_data    (bus_data[2]),
+    .bus_index   (bus_index[2]),
+    .bus_last    (bus_last[2]),
+    .in_valid    (in_valid[5]),
+    .in_ready    (in_ready[5]),
+    .in_data     (in_data[5]),
+    .in_keep     (in_keep[5]),
+    .in_last     (in_last[5]),
+    .credit      (narrow_credit[5]),
+    .drop        (narrow_drop[5]),
+    .empty       (narrow_empty[5])
   );
 
   // ==========================================================================
@@ -714,7 +770,11 @@ module rpe_top (
 
   rpe_egress u_egress (
     .clk           (clk),
-    .rst_n         (egress_rst_n),
+    .packer_rst_n  (packer_rst_n),
+    .chain_rst_n   (chain_rst_n),
+    .output_rst_n  (output_rst_n),
+    .verdict_rst_n (verdict_rst_n),
+    .status_rst_n  (status_rst_n),
     .scan_en       (scan_en),
     .drn_valid     (drn_valid),
     .drn_ready     (drn_ready),

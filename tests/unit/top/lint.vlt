@@ -5,10 +5,12 @@
 
 `verilator_config
 
-// Stage 0 of each merge chain has no upstream, and the output stage no locals.
+// Stage 0 of each merge chain has no upstream, and the output stage has no
+// locals and no stage after it.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rpe_egress.sv" -match "*chain_ready*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rpe_egress.sv" -match "*status_ready*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/rpe_egress.sv" -match "*_take*"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/rpe_egress.sv" -match "*out_valid_next*"
 
 // The top's own scan chains are stitched after synthesis
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rpe_top.sv" -match "*scan_in*"

@@ -34,7 +34,11 @@ module rpe_egress_tb;
 
   rpe_egress dut (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .packer_rst_n  ({6{rst_n}}),
+    .chain_rst_n   ({3{rst_n}}),
+    .output_rst_n  (rst_n),
+    .verdict_rst_n ({6{rst_n}}),
+    .status_rst_n  ({3{rst_n}}),
     .scan_en       (1'b0),
     .drn_valid     (drn_valid),
     .drn_ready     (drn_ready),
