@@ -21,7 +21,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # half of the column gap (the inner part of the west strip for column 0), so
 # that its 577-bit entries and their selects stay within one block beside
 # the slice. The ingress bus register of a column stands with the column's
-# two narrows, half with each, at their spine ends. The spine between a column's slices holds its
+# two narrows, half with each, at their spine ends, and the valid bit of each
+# narrow stands with its half. The spine between a column's slices holds its
 # packers, merge stages and clamps, next to the slices' drain pins, and the
 # configuration registers that the RTL places at that column.
 
@@ -81,7 +82,7 @@ set rpe_top_regions {
   }
   relay0 {
     box        north_relay(0)
-    members    {{u_ingress/bus_data* 0 255}}
+    members    {{u_ingress/bus_data* 0 255} {u_ingress/bus_valid* 0 0}}
     share      0.8
   }
   narrow3 {
@@ -91,7 +92,7 @@ set rpe_top_regions {
   }
   relay3 {
     box        south_relay(0)
-    members    {{u_ingress/bus_data* 256 511}}
+    members    {{u_ingress/bus_data* 256 511} {u_ingress/bus_valid* 3 3}}
     share      0.8
   }
   narrow1 {
@@ -101,7 +102,7 @@ set rpe_top_regions {
   }
   relay1 {
     box        north_relay(1)
-    members    {{u_ingress/bus_data* 512 767}}
+    members    {{u_ingress/bus_data* 512 767} {u_ingress/bus_valid* 1 1}}
     share      0.8
   }
   narrow4 {
@@ -111,7 +112,7 @@ set rpe_top_regions {
   }
   relay4 {
     box        south_relay(1)
-    members    {{u_ingress/bus_data* 768 1023}}
+    members    {{u_ingress/bus_data* 768 1023} {u_ingress/bus_valid* 4 4}}
     share      0.8
   }
   narrow2 {
@@ -121,7 +122,7 @@ set rpe_top_regions {
   }
   relay2 {
     box        north_relay(2)
-    members    {{u_ingress/bus_data* 1024 1279}}
+    members    {{u_ingress/bus_data* 1024 1279} {u_ingress/bus_valid* 2 2}}
     share      0.8
   }
   narrow5 {
@@ -131,7 +132,7 @@ set rpe_top_regions {
   }
   relay5 {
     box        south_relay(2)
-    members    {{u_ingress/bus_data* 1280 1535}}
+    members    {{u_ingress/bus_data* 1280 1535} {u_ingress/bus_valid* 5 5}}
     share      0.8
   }
   spine0 {
