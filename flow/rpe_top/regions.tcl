@@ -25,6 +25,12 @@ source [file join [file dirname [info script]] setup.tcl]
 # narrow stands with its half. The spine between a column's slices holds its
 # packers, merge stages and clamps, next to the slices' drain pins, and the
 # configuration registers that the RTL places at that column.
+#
+# Each reset copy of rpe_top stands in the region of the block that it
+# clears. The copies have too few nets into their column for the column
+# scoring of the floorplan to move them, and at the west edge a copy drove
+# registers at the far end of the die. The east strip takes no members, so
+# the output stage's copy stands in the last spine, next to the east strip.
 
 # ----------------------------------------------------------------------------
 # Boxes {x0 y0 x1 y1} in microns from the floorplan geometry
@@ -77,7 +83,7 @@ set rpe_top_regions {
   }
   narrow0 {
     box        north_box(0)
-    members    {u_narrow0/*}
+    members    {u_narrow0/* {narrow_rst_n* 0 0} {group_rst_n* 0 3}}
     share      0.8
   }
   relay0 {
@@ -87,7 +93,7 @@ set rpe_top_regions {
   }
   narrow3 {
     box        south_box(0)
-    members    {u_narrow3/*}
+    members    {u_narrow3/* {narrow_rst_n* 3 3} {group_rst_n* 12 15}}
     share      0.8
   }
   relay3 {
@@ -97,7 +103,7 @@ set rpe_top_regions {
   }
   narrow1 {
     box        north_box(1)
-    members    {u_narrow1/*}
+    members    {u_narrow1/* {narrow_rst_n* 1 1} {group_rst_n* 4 7}}
     share      0.8
   }
   relay1 {
@@ -107,7 +113,7 @@ set rpe_top_regions {
   }
   narrow4 {
     box        south_box(1)
-    members    {u_narrow4/*}
+    members    {u_narrow4/* {narrow_rst_n* 4 4} {group_rst_n* 16 19}}
     share      0.8
   }
   relay4 {
@@ -117,7 +123,7 @@ set rpe_top_regions {
   }
   narrow2 {
     box        north_box(2)
-    members    {u_narrow2/*}
+    members    {u_narrow2/* {narrow_rst_n* 2 2} {group_rst_n* 8 11}}
     share      0.8
   }
   relay2 {
@@ -127,7 +133,7 @@ set rpe_top_regions {
   }
   narrow5 {
     box        south_box(2)
-    members    {u_narrow5/*}
+    members    {u_narrow5/* {narrow_rst_n* 5 5} {group_rst_n* 20 23}}
     share      0.8
   }
   relay5 {
@@ -141,6 +147,9 @@ set rpe_top_regions {
                 u_egress/g_packer0.* u_egress/g_packer3.*
                 u_egress/g_verdict0.* u_egress/g_verdict3.*
                 u_egress/g_chain0.* u_egress/g_status0.*
+                {packer_rst_n* 0 0} {packer_rst_n* 3 3}
+                {verdict_rst_n* 0 0} {verdict_rst_n* 3 3}
+                {chain_rst_n* 0 0} {status_rst_n* 0 0} {column_rst_n* 0 0}
                 {u_ingress/bus_index* 0 5}
                 {u_ingress/column_valid* 0 5} {u_ingress/bus_last* 0 0}
                 {u_cfg/idle_q* 0 0} {u_cfg/idle_q* 3 3}
@@ -155,6 +164,9 @@ set rpe_top_regions {
                 u_egress/g_packer1.* u_egress/g_packer4.*
                 u_egress/g_verdict1.* u_egress/g_verdict4.*
                 u_egress/g_chain1.* u_egress/g_status1.*
+                {packer_rst_n* 1 1} {packer_rst_n* 4 4}
+                {verdict_rst_n* 1 1} {verdict_rst_n* 4 4}
+                {chain_rst_n* 1 1} {status_rst_n* 1 1} {column_rst_n* 1 1}
                 {u_ingress/bus_index* 6 11}
                 {u_ingress/column_valid* 6 11} {u_ingress/bus_last* 1 1}
                 {u_cfg/idle_q* 1 1} {u_cfg/idle_q* 4 4}
@@ -171,6 +183,10 @@ set rpe_top_regions {
                 u_egress/g_packer2.* u_egress/g_packer5.*
                 u_egress/g_verdict2.* u_egress/g_verdict5.*
                 u_egress/g_chain2.* u_egress/g_status2.*
+                {packer_rst_n* 2 2} {packer_rst_n* 5 5}
+                {verdict_rst_n* 2 2} {verdict_rst_n* 5 5}
+                {chain_rst_n* 2 2} {status_rst_n* 2 2} {column_rst_n* 2 2}
+                output_rst_n*
                 {u_ingress/bus_index* 12 17}
                 {u_ingress/column_valid* 12 17} {u_ingress/bus_last* 2 2}
                 {u_cfg/idle_q* 2 2} {u_cfg/idle_q* 5 5}
