@@ -218,7 +218,10 @@ every slice's ports face the horizontal spine between the rows. The spine is
 use the spine at that column and the column gaps beside it. The west strip,
 28 um, holds ``rpe_ingress`` and ``rpe_cfg`` in its outer 10 um and the first
 column's narrows in the rest, the east strip, about 20 um, the egress output
-and skid registers, and the south strip, 12 um, the TAP.
+and skid registers, and the south strip, 12 um, the TAP and the reset
+synchronizer. Each copy of the reset distribution register stands in the
+region of the block that it clears, and the copy for the egress output in
+the spine of column 2 beside the east strip.
 
 The plan's 12 um channels are not met. With them, the top's logic beside the
 slices' ports filled the spine and gaps to 60% to 73% before any repair, the

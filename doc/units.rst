@@ -401,4 +401,5 @@ egress      ``output_rst_n``             1       east output stage and ``egr_sts
 ==========  ===========================  ======  ====================================================
 
 The narrow copies are counted over the six narrows. All 54 copies are stages
-of the top's scan chains.
+of the top's scan chains, and each is placed in the floorplan region of the
+block that it clears.
