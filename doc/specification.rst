@@ -157,11 +157,14 @@ fakeram_256x128 macro has a typical view only, so its delays are derated by
 ----------
 
 ``rst_n`` is synchronized in the top by two flip-flops and distributed through
-one register to the top's logic and, combined with SLICE_RESET, to each
-slice's ``rst_n`` pin. Each slice registers its ``rst_n`` once more and uses
-it as a synchronous reset. Every ``clk`` register has a synchronous reset or
-none, because no ASAP7 scan flip-flop has an asynchronous reset. The TAP
-registers use ``trst_n`` asynchronously and are not scanned.
+one register to the top's logic and, combined with SLICE_RESET, to each slice's
+``rst_n`` pin. Each slice registers its ``rst_n`` once more and uses it as a
+synchronous reset. The top's distribution register is copied for every block
+that the floorplan places on its own, and each copy loads the synchronizer
+output, so every top register sees the same latency and no copy has to reach
+across the die. Every ``clk`` register has a synchronous reset or none, because
+no ASAP7 scan flip-flop has an asynchronous reset. The TAP registers use
+``trst_n`` asynchronously and are not scanned.
 
 The minimum lengths follow from these paths. ``rst_n`` passes the 2-stage
 synchronizer, the distribution register, the slice boundary register and the
@@ -215,7 +218,10 @@ every slice's ports face the horizontal spine between the rows. The spine is
 use the spine at that column and the column gaps beside it. The west strip,
 28 um, holds ``rpe_ingress`` and ``rpe_cfg`` in its outer 10 um and the first
 column's narrows in the rest, the east strip, about 20 um, the egress output
-and skid registers, and the south strip, 12 um, the TAP.
+and skid registers, and the south strip, 12 um, the TAP and the reset
+synchronizer. Each copy of the reset distribution register stands in the
+region of the block that it clears, and the copy for the egress output in
+the spine of column 2 beside the east strip.
 
 The plan's 12 um channels are not met. With them, the top's logic beside the
 slices' ports filled the spine and gaps to 60% to 73% before any repair, the
