@@ -410,15 +410,15 @@ that.
 While the clamp is applied, the slice outputs are replaced in the top by these
 values, through instances of the kit's AND2 and OR2 cells.
 
-=======================================================  ===========
-Slice output                                             Clamp value
-=======================================================  ===========
-``in_ready``, ``drn_valid``, ``vrd_valid``               0
+========================================================  ===========
+Slice output                                              Clamp value
+========================================================  ===========
+``in_ready``, ``drn_valid``, ``vrd_valid``                0
 ``drn_data``, ``drn_last``, ``drn_parity``, ``drn_ttag``  0
-``vrd_pass``, ``vrd_ttag``, ``vrd_datao``                0
-``scan_out``                                             0
-``idle``, ``mbist_done``, ``mbist_fail``                 1
-=======================================================  ===========
+``vrd_pass``, ``vrd_ttag``, ``vrd_datao``                 0
+``scan_out``                                              0
+``idle``, ``mbist_done``, ``mbist_fail``                  1
+========================================================  ===========
 
 An unpowered slice therefore reads as idle, and as finished but failed by
 MBIST.

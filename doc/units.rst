@@ -26,15 +26,15 @@ override.
 The wrappers hold one kit cell or macro each, except ``rpe_sync``, which holds
 the two flip-flops of a synchronizer.
 
-=================  ===============================================  ======================================
-Wrapper            Ports                                            Content
-=================  ===============================================  ======================================
-``rpe_sram``       ``clk ce we addr[7:0] wd[127:0] rd[127:0]``      ``fakeram_256x128`` (``clk ce_in we_in addr_in wd_in rd_out``)
-``rpe_clock_gate`` ``clk enable test_enable gated_clk``             ``ICGx1_ASAP7_75t_R`` (``CLK ENA SE GCLK``)
-``rpe_sync``       ``clk d q``                                      two flip-flops in series, no reset
-``rpe_and_cell``   ``a b y``                                        ``AND2x2_ASAP7_75t_R`` (``A B Y``)
-``rpe_or_cell``    ``a b y``                                        ``OR2x2_ASAP7_75t_R`` (``A B Y``)
-=================  ===============================================  ======================================
+==================  ===============================================  ==============================================================
+Wrapper             Ports                                            Content
+==================  ===============================================  ==============================================================
+``rpe_sram``        ``clk ce we addr[7:0] wd[127:0] rd[127:0]``      ``fakeram_256x128`` (``clk ce_in we_in addr_in wd_in rd_out``)
+``rpe_clock_gate``  ``clk enable test_enable gated_clk``             ``ICGx1_ASAP7_75t_R`` (``CLK ENA SE GCLK``)
+``rpe_sync``        ``clk d q``                                      two flip-flops in series, no reset
+``rpe_and_cell``    ``a b y``                                        ``AND2x2_ASAP7_75t_R`` (``A B Y``)
+``rpe_or_cell``     ``a b y``                                        ``OR2x2_ASAP7_75t_R`` (``A B Y``)
+==================  ===============================================  ==============================================================
 
 ``rd`` is valid in the cycle after a read (``ce`` 1, ``we`` 0) and is captured
 in that cycle. Every simulation uses the project's model of

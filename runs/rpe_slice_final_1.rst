@@ -57,10 +57,10 @@ DRC, LVS, routing, grid, placement, macros, power (85.8 mW on the workload),
 coverage, bench, equivalence of synthesis and final netlist, and mutants
 passed. The failures and their causes are these.
 
-=============  ==================================================  ==========================================
+=============  ==================================================  ===========================================
 Check          Sign-off's line                                     Cause and fix
-=============  ==================================================  ==========================================
-rtl            6,480 of 7,355 registers' next states differ       The flop map with the inversion on D
+=============  ==================================================  ===========================================
+rtl            6,480 of 7,355 registers' next states differ        The flop map with the inversion on D
                from the RTL                                        stores each register inverted against the
                                                                    RTL's name, so the comparison matched no
                                                                    register. The stock map is back
@@ -74,14 +74,14 @@ structure      11 unread inputs: cfg_data[30:20]                   Reserved bits
                                                                    listed under ``[[allow]]`` with the reason.
 crossings      other/mbist_start matches no crossing               A shift-mode entry that sign-off never
                                                                    searches; removed.
-electrical     port_buffers: scan_out[1], scan_out[2] meet        The stitch tied the port to the last QN;
+electrical     port_buffers: scan_out[1], scan_out[2] meet         The stitch tied the port to the last QN;
                logic with no buffer                                it now drives the port through the port
                                                                    buffer (``flow/scripts/scan_stitch.tcl``).
 ir             VDD 0.83%, VSS 0.58% against 0.4%, at clock         Rows in the SRAM pin channels at the
                buffers at (200.3, 159.0)                           north edge; grid change in
                                                                    ``flow/rpe_slice/pdn.tcl``.
 record         runs/signoff.csv has no row                         Recorded once a run passes.
-=============  ==================================================  ==========================================
+=============  ==================================================  ===========================================
 
 4. Not run or not met
 =====================

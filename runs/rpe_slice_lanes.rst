@@ -3,9 +3,9 @@
 .. Choice of the byte lane count LANES
 .. ============================================================================
 
-=============================================
+==============================================
 rpe_slice_lanes: byte lanes against slice size
-=============================================
+==============================================
 
 1. Question
 ===========

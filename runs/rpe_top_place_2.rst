@@ -78,16 +78,16 @@ from one gap to the next crosses a slice at any height, where no repeater
 can stand. The legalizer then ran for 12 minutes after ``DPL-0005``
 without output and was stopped. Fill after the resizer, before legalization:
 
-==========  ==========  ==========  =======
-Region      Cells um2   Box um2     Fill
-==========  ==========  ==========  =======
-narrow0     1,366       1,606       85.0%
-narrow3     1,367       1,606       85.1%
-narrow1     1,434       1,923       74.6%
-spine1      2,312       2,696       85.7%
-spine2      2,208       2,696       81.9%
-over slices 2,367       --          --
-==========  ==========  ==========  =======
+===========  ==========  ==========  =======
+Region       Cells um2   Box um2     Fill
+===========  ==========  ==========  =======
+narrow0      1,366       1,606       85.0%
+narrow3      1,367       1,606       85.1%
+narrow1      1,434       1,923       74.6%
+spine1       2,312       2,696       85.7%
+spine2       2,208       2,696       81.9%
+over slices  2,367       --          --
+===========  ==========  ==========  =======
 
 4. Diagnosis
 ============
