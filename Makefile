@@ -48,7 +48,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # match and the results exist, ORFS is not called. Otherwise the stage and
 # every stage after it are cleared and run again. ADOPT=1 stamps results
 # that already exist instead, for a build folder known to match the checkout.
-STAGE = python3 flow/scripts/stage.py$(if $(ADOPT), --adopt)
+# DRY=1 only says which stages would run again, and changes nothing.
+STAGE = python3 flow/scripts/stage.py$(if $(ADOPT), --adopt)$(if $(DRY), --dry)
 
 # A script is an input of the first stage that reads it, and every other
 # script of the block is a floorplan input. ports.sdc reads the sign-off's
@@ -291,7 +292,8 @@ top-route: top-global-route
 TOP_SLICE_GDS = build/rpe_slice/results/6_final.gds
 
 top-finish: top-route
-	$(STAGE) $(TOP_WORK) finish --files $(TOP_SLICE_GDS) -- $(TOP_ORFS) do-finish do-gds ADDITIONAL_GDS=$(abspath $(TOP_SLICE_GDS))
+	$(STAGE) $(TOP_WORK) finish --files $(TOP_SLICE_GDS) -- $(TOP_ORFS) do-finish do-gds \
+	  ADDITIONAL_GDS=$(abspath $(TOP_SLICE_GDS))
 
 top-image:
 	$(MAKE) image BLOCK=rpe_top WORK=$(TOP_WORK) IMAGE_WIDTH=3600 IMAGE_FILE=runs/rpe_top_place.png

@@ -144,8 +144,11 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
      - M
      - The clock enters at the foot of the west column gap.
      - Pin placement in the floorplan check (``make check-targets`` on the
-       placed top: pins west, east and south pass); the top's clock tree
-       is not built yet.
+       placed top: pins west, east and south pass); the trunk of
+       ``flow/rpe_top/clock_trunk.tcl`` climbs the west gap from the pin
+       and balances 32 taps and the slices' pins within 31 ps at SS
+       (``runs/rpe_top_clock_1.rst``, ``runs/rpe_top_route_1.rst`` run u);
+       its insertion of about 0.9 ns is open.
 
 2. Cases of the second review
 =============================

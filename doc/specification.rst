@@ -257,6 +257,34 @@ The clock enters on the south edge at the foot of the column gap between the
 west and middle columns, climbs that gap to the spine, and branches east and
 west along it. Each slice's ``clk`` pin sits at the middle of its spine edge.
 
+The trunk is built by ``flow/rpe_top/clock_trunk.tcl`` ahead of the tree
+builder. BUFx16f repeaters stand every 70 um up the gap and along the middle
+of the spine. Each zone of the top's registers (the west strip, each gap and
+the east strip, north, south and on the spine, and each column's spine) has
+a branch from the nearest repeater, ending in one tap for its registers and
+one for each size of its clock gates' trees. Each slice's pin has a branch
+buffer of its own. The tree builder then builds only below the taps and the
+clock gates.
+
+After the tree, BUFx4 pad buffers ahead of each tap and slice branch bring
+the mean clock arrival of every tap's registers, and every slice's pin
+arrival plus the slice's own insertion delay, to the latest one. The slice's
+insertion delay is the middle of the min and max clock tree paths in its
+slow view (292.0 ps for the views of ``runs/rpe_slice_final_2.rst``).
+
+===============================  ===========================================
+Figure (placement estimate)      Value (tree of run u, before repair)
+===============================  ===========================================
+trunk buffers and taps           75 and 32
+pad buffers                      274
+tap means, SS                    900 to 931 ps
+tap means, FF                    424 to 464 ps
+===============================  ===========================================
+
+Run u is recorded in ``runs/rpe_top_route_1.rst``. These figures are
+estimates. The insertion delay of about 0.9 ns misses the target of half
+the period.
+
 7. Power and IR
 ===============
 

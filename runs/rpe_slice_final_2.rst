@@ -74,7 +74,7 @@ Check                       Last rebuild            This run
 ==========================  ======================  ==========================
 setup, worst (func, SS)     -83.7 ps                +17.4 ps
 hold, worst (FF)            -16.8 ps                +0.7 ps
-RTL comparison              906 registers unmatched pass (32 of 24,402 points
+RTL comparison              906 unmatched           pass (32 of 24,402 points
                                                     by random cycles)
 equivalence                 30 undecided            pass
 IR drop, VDD                0.417%                  0.351% (estimate)
@@ -93,3 +93,21 @@ this slice read 6.0% SLVT, an insertion delay of 327 to 432 ps, and a clock
 skew of 104.9 ps against the project's 94.1 ps, which stands in
 ``signoff/pending``; ``make scan-shift`` passed its three chains of 2,522
 flops.
+
+4. Slew trial on the final database
+===================================
+
+A hook ahead of the final report tried to mend the slew misses without any
+new wire: it extracted the filled database with OpenRCX, took the driver of
+every pin over 304 ps (95% of the limit), and moved it to the next faster
+threshold voltage of the same cell, which keeps its footprint and pins::
+
+    [INFO FLW-0700] 2 drivers of 49 pins over 304 ps
+    [INFO FLW-0702] place8862: BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL
+    [WARNING FLW-0701] no faster flavour of BUFx10_ASAP7_75t_SL for place9594
+    [INFO FLW-0703] 1 drivers swapped; 48 pins over 304 ps remain
+
+The scan-enable net's own driver is already a BUFx10 in SLVT, and its slew
+lies in the wire, so only a split of the net mends it, which needs detailed
+routing again. The hook was not kept, and the slice's finish stage was run
+again without it, which restores the database that sign-off read.

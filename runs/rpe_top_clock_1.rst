@@ -3,9 +3,9 @@
 .. Top clock trunk built by script
 .. ============================================================================
 
-=====================================
+======================================
 rpe_top_clock_1: the top's clock trunk
-=====================================
+======================================
 
 1. Setup
 ========

@@ -155,6 +155,8 @@ def main():
                         help="results of a stage outside the ORFS chain")
     parser.add_argument("--adopt", action="store_true",
                         help="stamp results that exist instead of rebuilding")
+    parser.add_argument("--dry", action="store_true",
+                        help="say whether the stage would rerun, and change nothing")
     options = parser.parse_args(argv)
 
     work = Path(options.work)
@@ -171,6 +173,16 @@ def main():
     stamp = stamps / stage
     old = read_text(stamp)
     complete = all(path.is_file() for path in results)
+
+    if options.dry:
+        if complete and old == inputs:
+            print(f"{stage}: would keep its results")
+        else:
+            reasons = changes(old, inputs) if old != inputs else []
+            if not complete:
+                reasons.append("results incomplete")
+            print(f"{stage}: would rerun ({', '.join(reasons[:6])})")
+        return 0
 
     if complete and (old == inputs or options.adopt):
         if old != inputs:
