@@ -144,3 +144,26 @@ mostly wire, and the two scale differently between the corners. The next
 step is to pad with trunk stages (a buffer and its length of wire) rather
 than with BUFx4 pads, so that every tap's path has the same make-up, and to
 judge the balance at both corners.
+
+6. Trials for a shorter insertion delay
+=======================================
+
+Three trials took run u's placement through the CTS stage with the balance
+and without timing repair, and read each tap's mean register arrival at both
+corners after the last round (``w0`` is run u's own tree):
+
+=====  ======================================  ======  =============  =============
+Trial  Change                                  Pads    Taps, SS (ps)  Taps, FF (ps)
+=====  ======================================  ======  =============  =============
+w0     BUFx16f every 70 um (as committed)      274     900 to 931     424 to 464
+w1     BUFx24 every 100 um                     315     961 to 993     453 to 511
+w2     leaf clusters of 30 sinks within 60 um  284     latest 917     --
+       and BUFx8 to BUFx16f in the leaf trees
+=====  ======================================  ======  =============  =============
+
+Neither change shortened the tree. The latest registers are those behind
+the clock gates of the middle and east columns' spine, about 590 ps of
+trunk from the clock pin at the foot of the west gap and 290 ps of gate and
+leaf tree below their tap, and every other tap is padded to meet them.
+After balancing at the slow corner the taps spread over 40 ps at the fast
+corner.
