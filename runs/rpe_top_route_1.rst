@@ -95,12 +95,47 @@ the egress merge chain and the configuration buses. Over a slice only the
 M6 band runs across, so the spine's 20 um and the two bands carry all of
 it.
 
-4. Next steps
+4. Trials on the overflow
+=========================
+
+Two trials each took a clock-tree database of the new RTL through global
+routing with ``-allow_congestion``, ten extra iterations and no repair, and
+wrote the congestion report after the fifth. Both reports again stopped at
+20,000 congested cells, so only the listed cells are compared. The worst
+window is the largest overflow summed over one 40 x 20 um window.
+
+=====  ===========================================  ===============  ============
+Trial  Change from run u                            Overflow listed  Worst window
+=====  ===========================================  ===============  ============
+t      (run t, before the reset copies)             35,276           1,135
+v      spine 30 um, die 760 x 363.7 um              25,781           2,108
+m9     signal routing up to M9 on run u's tree      40,041           1,581
+=====  ===========================================  ===============  ============
+
+The wider spine lowered the overflow but left it over the same places, and
+signal room on M8 and M9, whose straps the grid already holds, gave none.
+The global router's grid cell here is 0.57 um square, so an overflow of one
+is one track in one such cell.
+
+The cause is not found yet. The slices' pins are not crowded: a slice has
+188 signal pins on the west half of its spine edge, over 100 um. In run t's
+hottest area (x 300 to 400 um, y 120 to 250 um) the listed cells name
+mostly unnamed nets of repeaters and hold buffers (17,097 listings), then
+the slices' ``in_data`` (2,208), the egress chain data (1,110), drain data
+(595) and the ingress bus (429). About a third of those cells have no
+capacity at all in the congested direction, so routes are being pushed over
+the slices, where only the M6 band and M7 run. The hold buffers (21,401 in
+run t) stand in the same channels.
+
+An early sign-off run on run u's placed database
+(``signoff run --early``) passed lock, placement, exceptions, constrained
+and sdc.
+
+5. Next steps
 =============
 
-- A wider spine (30 um) in a trial run, to measure how much the overflow
-  falls.
-- The slice's input pins spread over the whole spine edge, or the narrows
-  moved to the spine beside them, which needs a slice pass.
+- Find why routes are pushed over the slices: the access to the slices'
+  M5 pins at the abstract's edge, and the hold buffers in the channels
+  (fewer of them once the clock tree is shorter).
 - The clock: pad with trunk stages, and judge the balance at both corners
   (``rpe_top_clock_1``, section 5).

@@ -45,8 +45,10 @@ for each placed block, placed slack is -53.7 ps and -67.1 ps after the tree
 (run u of runs/rpe_top_route_1.rst), against the -47 ps target. Hold misses
 by up to 68 ps on the ingress input ports after 21,000 hold buffers. The
 first global route of the top (run t) could not remove its overflow, which
-sits on the spine and the M6 bands beside it at each column's input pins,
-so the top has no route, GDS or sign-off run yet. A timing ECO on the routed
+gathers in the channels beside the slices' spine edges, with routes pushed
+over the slices. Neither a 30 um spine nor signal room on M8 and M9 removed
+it, and its cause is not found yet, so the top has no route, GDS or
+sign-off run. A timing ECO on the routed
 database is scripted (`make eco`) but its detailed routing still covers the
 whole die, so it is not part of the flow (runs/rpe_slice_eco_1.rst). The
 design is not signed off, and the RTL is not frozen. `make signoff` has not
@@ -76,7 +78,7 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | scan shift through every chain | pass | pass: slice 3 chains (final netlist of `runs/rpe_slice_final_2.rst`), top 32 chains (a globally placed top of an earlier run, doc/test.rst 4) | `make scan-shift`, doc/test.rst |
 | top placed WNS, SS, OCV | -47 ps or better | -53.7 ps on ideal clocks, M5 wire estimate; -67.1 ps after the clock tree (open) | `runs/rpe_top_route_1.rst`, run u (9e4b5ec) |
 | top clock tree | balanced trunk from the south pin | 33 taps and 6 slice pins within 32 ps at SS, insertion 0.91 ns (open against 470.5 ps) | `runs/rpe_top_clock_1.rst`, run t |
-| top global route | no overflow | over 20,000 congested cells on the spine and its M6 bands (open) | `runs/rpe_top_route_1.rst`, run t |
+| top global route | no overflow | over 20,000 congested cells beside the slices' spine edges (open) | `runs/rpe_top_route_1.rst`, run t |
 | slice utilization | 50% | 60.3% (open) | `runs/rpe_slice_final_2.rst` (sign-off) |
 | SLVT share | 25% at most | 6.0% (slice, final) | `make check-targets`, `runs/rpe_slice_final_2.rst` |
 | slice cells at synthesis | 52,000 planned | 44,922 | `runs/rpe_slice_final_2.rst` |
