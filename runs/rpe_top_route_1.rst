@@ -125,7 +125,10 @@ the slices' ``in_data`` (2,208), the egress chain data (1,110), drain data
 (595) and the ingress bus (429). About a third of those cells have no
 capacity at all in the congested direction, so routes are being pushed over
 the slices, where only the M6 band and M7 run. The hold buffers (21,401 in
-run t) stand in the same channels.
+run t) stand in the same channels, but they are not the cause alone: a
+global route of run u's tree before any timing repair (trial w0 of
+``rpe_top_clock_1``, no hold buffers) also overflowed and ran its extra
+iterations.
 
 An early sign-off run on run u's placed database
 (``signoff run --early``) passed lock, placement, exceptions, constrained

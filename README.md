@@ -38,22 +38,21 @@ the plan's 12 um (a 20 um spine and 18 um gaps, die 760 x 353.7 um), since
 no placement at 12 um was legal (runs/rpe_top_place_3.rst). Its clock tree
 is now the plan's: a trunk built by `flow/rpe_top/clock_trunk.tcl` climbs
 the west gap from the clock pin and runs along the spine, and pad buffers
-balance its 33 taps and the six slices' clock pins within about 30 ps at
-the slow corner (runs/rpe_top_clock_1.rst). The insertion delay is about
-0.9 ns, against the project's target of half the period. With a reset copy
-for each placed block, placed slack is -53.7 ps and -67.1 ps after the tree
-(run u of runs/rpe_top_route_1.rst), against the -47 ps target. Hold misses
-by up to 68 ps on the ingress input ports after 21,000 hold buffers. The
-first global route of the top (run t) could not remove its overflow, which
-gathers in the channels beside the slices' spine edges, with routes pushed
-over the slices. Neither a 30 um spine nor signal room on M8 and M9 removed
-it, and its cause is not found yet, so the top has no route, GDS or
-sign-off run. A timing ECO on the routed
-database is scripted (`make eco`) but its detailed routing still covers the
-whole die, so it is not part of the flow (runs/rpe_slice_eco_1.rst). The
-design is not signed off, and the RTL is not frozen. `make signoff` has not
-yet run from a clean checkout; its steps were run one at a time as the
-records say.
+balance its 33 taps and the six slices' clock pins within about 30 ps at the
+slow corner (runs/rpe_top_clock_1.rst). The insertion delay is about 0.9 ns,
+against the project's target of half the period. With a reset copy for each
+placed block, placed slack is -53.7 ps and -67.1 ps after the tree (run u of
+runs/rpe_top_route_1.rst), against the -47 ps target. Hold misses by up to
+68 ps on the ingress input ports after 21,000 hold buffers. The first global
+route of the top (run t) could not remove its overflow, which gathers in the
+channels beside the slices' spine edges, with routes pushed over the slices.
+Neither a 30 um spine nor signal room on M8 and M9 removed it, and its cause
+is not found yet, so the top has no route, GDS or sign-off run. A timing ECO
+on the routed database is scripted (`make eco`) but its detailed routing
+still covers the whole die, so it is not part of the flow
+(runs/rpe_slice_eco_1.rst). The design is not signed off, and the RTL is not
+frozen. `make signoff` has not yet run from a clean checkout; its steps were
+run one at a time as the records say.
 
 The table gives each target against the measured result and the run that gave
 it. Slack figures rest on the typical-only SRAM view and are estimates.
