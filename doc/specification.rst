@@ -211,10 +211,14 @@ and PD_EC on VDD_EC, with the isolation at the parent.
 6.1 Die
 -------
 
-The die is a rectangle near 2:1 of 760 x 353.7 um. The slices stand in two
+The die is a rectangle near 2:1 of 760 x 363.7 um. The slices stand in two
 rows of three. The south row is the north row mirrored about the x axis, so
 every slice's ports face the horizontal spine between the rows. The spine is
-20 um and the two column gaps 18 um wide. The narrows and packers of a column
+30 um and the two column gaps 18 um wide. The spine was 20 um until the
+first global routes of the top: the ingress bus and the egress merge chain
+both cross every column beside the spine, and with the spine's own nets
+they needed about a quarter more horizontal tracks than a 20 um spine and
+the slices' two M6 bands hold (``runs/rpe_top_route_2.rst``). The narrows and packers of a column
 use the spine at that column and the column gaps beside it. The west strip,
 28 um, holds ``rpe_ingress`` and ``rpe_cfg`` in its outer 10 um and the first
 column's narrows in the rest, the east strip, about 20 um, the egress output
@@ -375,7 +379,7 @@ top      VDD_EC  28.8 mV  4.57%      2.0%    ``u_slice3`` by the spine and west 
 top      VSS     14.1 mV  2.24%      2.0%    spine beside the west gap
 =======  ======  =======  =========  ======  =======================================
 
-On the 760 x 353.7 um floorplan of section 6.1 (run s of
+On the 760 x 353.7 um floorplan with a 20 um spine (run s of
 ``runs/rpe_top_place_3.rst``, without ``IR_PLACED``), the top gave these
 drops (estimates).
 

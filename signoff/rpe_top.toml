@@ -144,6 +144,9 @@ sources.VDD = [
   ["M9", 21.816, 316.400], ["M9", 21.816, 319.600], ["M9", 21.816, 322.800], ["M9", 21.816, 326.000], ["M9", 21.816, 329.200],
   ["M9", 16.616, 316.400], ["M9", 16.616, 319.600], ["M9", 16.616, 322.800], ["M9", 16.616, 326.000], ["M9", 16.616, 329.200],
   ["M9", 11.416, 316.400], ["M9", 11.416, 319.600], ["M9", 11.416, 322.800], ["M9", 11.416, 326.000], ["M9", 11.416, 329.200],
+  ["M9", 723.816, 316.400], ["M9", 723.816, 319.600], ["M9", 723.816, 322.800], ["M9", 723.816, 326.000], ["M9", 723.816, 329.200],
+  ["M9", 718.616, 316.400], ["M9", 718.616, 319.600], ["M9", 718.616, 322.800], ["M9", 718.616, 326.000], ["M9", 718.616, 329.200],
+  ["M9", 713.416, 316.400], ["M9", 713.416, 319.600], ["M9", 713.416, 322.800], ["M9", 713.416, 326.000], ["M9", 713.416, 329.200],
   ["M9", 266.216, 266.400], ["M9", 266.216, 269.600], ["M9", 266.216, 272.800], ["M9", 266.216, 276.000], ["M9", 266.216, 279.200],
   ["M9", 474.216, 266.400], ["M9", 474.216, 269.600], ["M9", 474.216, 272.800], ["M9", 474.216, 276.000], ["M9", 474.216, 279.200],
   ["M9", 469.016, 266.400], ["M9", 469.016, 269.600], ["M9", 469.016, 272.800], ["M9", 469.016, 276.000], ["M9", 469.016, 279.200],
@@ -152,9 +155,6 @@ sources.VDD = [
   ["M9", 21.816, 216.400], ["M9", 21.816, 219.600], ["M9", 21.816, 222.800], ["M9", 21.816, 226.000], ["M9", 21.816, 229.200],
   ["M9", 16.616, 216.400], ["M9", 16.616, 219.600], ["M9", 16.616, 222.800], ["M9", 16.616, 226.000], ["M9", 16.616, 229.200],
   ["M9", 11.416, 216.400], ["M9", 11.416, 219.600], ["M9", 11.416, 222.800], ["M9", 11.416, 226.000], ["M9", 11.416, 229.200],
-  ["M9", 723.816, 216.400], ["M9", 723.816, 219.600], ["M9", 723.816, 222.800], ["M9", 723.816, 226.000], ["M9", 723.816, 229.200],
-  ["M9", 718.616, 216.400], ["M9", 718.616, 219.600], ["M9", 718.616, 222.800], ["M9", 718.616, 226.000], ["M9", 718.616, 229.200],
-  ["M9", 713.416, 216.400], ["M9", 713.416, 219.600], ["M9", 713.416, 222.800], ["M9", 713.416, 226.000], ["M9", 713.416, 229.200],
   ["M9", 73.816, 173.712], ["M9", 73.816, 176.000], ["M9", 73.816, 179.200], ["M9", 68.616, 173.712], ["M9", 68.616, 176.000],
   ["M9", 68.616, 179.200], ["M9", 63.416, 173.712], ["M9", 63.416, 176.000], ["M9", 63.416, 179.200], ["M9", 177.816, 173.712],
   ["M9", 177.816, 176.000], ["M9", 177.816, 179.200], ["M9", 172.616, 173.712], ["M9", 172.616, 176.000], ["M9", 172.616, 179.200],
@@ -207,9 +207,6 @@ sources.VDD_EC = [
   ["M9", 625.016, 316.400], ["M9", 625.016, 319.600], ["M9", 625.016, 322.800], ["M9", 625.016, 326.000], ["M9", 625.016, 329.200],
   ["M9", 619.816, 316.400], ["M9", 619.816, 319.600], ["M9", 619.816, 322.800], ["M9", 619.816, 326.000], ["M9", 619.816, 329.200],
   ["M9", 614.616, 316.400], ["M9", 614.616, 319.600], ["M9", 614.616, 322.800], ["M9", 614.616, 326.000], ["M9", 614.616, 329.200],
-  ["M9", 723.816, 316.400], ["M9", 723.816, 319.600], ["M9", 723.816, 322.800], ["M9", 723.816, 326.000], ["M9", 723.816, 329.200],
-  ["M9", 718.616, 316.400], ["M9", 718.616, 319.600], ["M9", 718.616, 322.800], ["M9", 718.616, 326.000], ["M9", 718.616, 329.200],
-  ["M9", 713.416, 316.400], ["M9", 713.416, 319.600], ["M9", 713.416, 322.800], ["M9", 713.416, 326.000], ["M9", 713.416, 329.200],
   ["M9", 73.816, 266.400], ["M9", 73.816, 269.600], ["M9", 73.816, 272.800], ["M9", 73.816, 276.000], ["M9", 73.816, 279.200],
   ["M9", 68.616, 266.400], ["M9", 68.616, 269.600], ["M9", 68.616, 272.800], ["M9", 68.616, 276.000], ["M9", 68.616, 279.200],
   ["M9", 63.416, 266.400], ["M9", 63.416, 269.600], ["M9", 63.416, 272.800], ["M9", 63.416, 276.000], ["M9", 63.416, 279.200],
@@ -248,6 +245,9 @@ sources.VDD_EC = [
   ["M9", 625.016, 216.400], ["M9", 625.016, 219.600], ["M9", 625.016, 222.800], ["M9", 625.016, 226.000], ["M9", 625.016, 229.200],
   ["M9", 619.816, 216.400], ["M9", 619.816, 219.600], ["M9", 619.816, 222.800], ["M9", 619.816, 226.000], ["M9", 619.816, 229.200],
   ["M9", 614.616, 216.400], ["M9", 614.616, 219.600], ["M9", 614.616, 222.800], ["M9", 614.616, 226.000], ["M9", 614.616, 229.200],
+  ["M9", 723.816, 216.400], ["M9", 723.816, 219.600], ["M9", 723.816, 222.800], ["M9", 723.816, 226.000], ["M9", 723.816, 229.200],
+  ["M9", 718.616, 216.400], ["M9", 718.616, 219.600], ["M9", 718.616, 222.800], ["M9", 718.616, 226.000], ["M9", 718.616, 229.200],
+  ["M9", 713.416, 216.400], ["M9", 713.416, 219.600], ["M9", 713.416, 222.800], ["M9", 713.416, 226.000], ["M9", 713.416, 229.200],
   ["M9", 125.816, 116.400], ["M9", 125.816, 119.600], ["M9", 125.816, 122.800], ["M9", 125.816, 126.000], ["M9", 125.816, 129.200],
   ["M9", 120.616, 116.400], ["M9", 120.616, 119.600], ["M9", 120.616, 122.800], ["M9", 120.616, 126.000], ["M9", 120.616, 129.200],
   ["M9", 115.416, 116.400], ["M9", 115.416, 119.600], ["M9", 115.416, 122.800], ["M9", 115.416, 126.000], ["M9", 115.416, 129.200],

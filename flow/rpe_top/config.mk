@@ -50,9 +50,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 # ----------------------------------------------------------------------------
 # Three 225 um columns with 18 um gaps between a 28 um west strip and a
 # 20 um east strip, and two 160 um rows over a 12 um south strip with a
-# 20 um spine between them (setup.tcl gives the reason).
-export DIE_AREA  = 0 0 760 353.7
-export CORE_AREA = 0.216 0.27 759.78 353.43
+# 30 um spine between them (setup.tcl gives the reasons).
+export DIE_AREA  = 0 0 760 363.7
+export CORE_AREA = 0.216 0.27 759.78 363.43
 
 export FOOTPRINT_TCL         = $(RPE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL    = $(RPE_ROOT)/flow/scripts/scan_swap.tcl
@@ -106,3 +106,25 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obst
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RPE_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Layer derates and clock routing rules (route.tcl gives the reasons).
+export PRE_GLOBAL_ROUTE_TCL = $(RPE_FLOW)/route.tcl
+
+# Timing is repaired after the tree (clock.tcl), and the first routed pass
+# of the top leaves its last misses to an ECO on the routed database. The
+# repair inside the global-route stage is skipped, since on the top's
+# 100,000 cells it would hold the route back by most of an hour.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_REPORT_METRICS     = 1
+
+# Global routing goes on to detailed routing with what overflow is left
+# after its extra iterations, so that the first pass reaches a layout whose
+# violations can be read.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Detailed routing stops after 30 rounds, and antenna repair takes two.
+export DETAILED_ROUTE_END_ITERATION  = 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 2

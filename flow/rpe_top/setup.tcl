@@ -12,13 +12,16 @@ foreach library [glob -directory flow/lib *.tcl] {
 # ----------------------------------------------------------------------------
 # The top's logic beside the slices' ports filled 12 um channels to 60% to 73%
 # before any repair, and with the repeaters of the bus hops no placement of
-# it was legal (runs/rpe_top_place_2.rst). The spine is 20 um and the column
-# gaps 18 um, and the west strip holds the first column's narrows in 18 um
-# beside its 10 um of edge logic.
+# it was legal (runs/rpe_top_place_2.rst), so the column gaps are 18 um and
+# the west strip holds the first column's narrows in 18 um beside its 10 um
+# of edge logic. The spine is 30 um: at 20 um the ingress bus and the egress
+# chain, which both cross every column beside it, needed about a quarter
+# more horizontal tracks than the spine and the slices' M6 bands hold, and
+# global routing overflowed there (runs/rpe_top_route_2.rst).
 set west_strip    28.0
 set south_strip   12.0
 set column_gap    18.0
-set spine         20.0
+set spine         30.0
 set macro_grid_x  0.048
 set macro_grid_y  0.064
 

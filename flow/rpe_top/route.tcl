@@ -1,0 +1,37 @@
+# ============================================================================
+# route.tcl
+# Global-route settings of rpe_top (PRE_GLOBAL_ROUTE_TCL)
+# ============================================================================
+# The top's horizontal routing room beside a column is the spine (M2, M4
+# and M6) and the M6 bands that the slices keep open next to it; over the
+# rest of a slice only M7 runs. The 512-bit ingress bus and the egress merge
+# chain both cross every column there, and the platform's flat derate of
+# 25% on every layer (fastroute.tcl) leaves less room than they need
+# (runs/rpe_top_route_2.rst). The derate is kept on the layers that reach
+# the cells' pins (M2, M3), where pin access takes its share, and removed
+# above, where the bands hold no pins and the supply straps are already
+# blockages of their own.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.00
+
+# The tree builder gives the clock's root nets a rule of double spacing.
+# Where those nets cross the congested spine, the global router drops the
+# rule a few nets at a time and runs its extra iterations again for each
+# batch, which took more than an hour on the top. The rule is kept on the
+# trunk, whose nets carry the whole clock over 70 um each, and taken off the
+# tap and gate nets below it before routing.
+set ndr_kept    0
+set ndr_dropped 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] eq "NULL" } {
+    continue
+  }
+  if { [string match clk_climb_* [$net getName]] || [string match clk_spine_* [$net getName]] } {
+    incr ndr_kept
+  } else {
+    $net setNonDefaultRule NULL
+    incr ndr_dropped
+  }
+}
+utl::info FLW 500 "clock routing rules: $ndr_kept trunk nets keep double spacing, $ndr_dropped tap and gate nets take the default rule"
