@@ -131,3 +131,16 @@ hold endpoints before repair      19,368        18,478
 hold buffers                      21,052        13,256
 hold WNS after repair (ps)        -67.6         -77.1
 ================================  ============  ============
+
+5. Global route of run v
+========================
+
+The first global route of run v in the flow (pin access 530 s on 14
+threads) listed 10,516 congested grid cells after five extra iterations
+and 10,240 after ten, about three minutes an iteration; 95% of the
+overflow was vertical, and 6,167 of it (after ten) lay over the slices'
+outer two thirds and the strips, where the router counts M7 as taken
+(section 3). Further iterations could not mend that, so the route was
+stopped and run again with five extra iterations
+(``flow/rpe_top/config.mk``), going on to detailed routing with what is
+left.

@@ -121,9 +121,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS     = 1
 
 # Global routing goes on to detailed routing with what overflow is left
-# after its extra iterations, so that the first pass reaches a layout whose
-# violations can be read.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# after five extra iterations. On the top each iteration took about three
+# minutes and ten of them lowered the congested cells only from 10,516 to
+# 10,240, most of them vertical over the slices, where the router counts
+# M7 as taken (runs/rpe_top_route_2.rst).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Detailed routing stops after 30 rounds, and antenna repair takes two.
 export DETAILED_ROUTE_END_ITERATION  = 30

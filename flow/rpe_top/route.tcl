@@ -18,20 +18,14 @@ set_global_routing_layer_adjustment M4-M7 0.00
 # The tree builder gives the clock's root nets a rule of double spacing.
 # Where those nets cross the congested spine, the global router drops the
 # rule a few nets at a time and runs its extra iterations again for each
-# batch, which took more than an hour on the top. The rule is kept on the
-# trunk, whose nets carry the whole clock over 70 um each, and taken off the
-# tap and gate nets below it before routing.
-set ndr_kept    0
+# batch, which took more than an hour on the top. The rule is taken off
+# before routing. The trunk's own nets (clk_climb_*, clk_spine_*) are built
+# without one.
 set ndr_dropped 0
 foreach net [[ord::get_db_block] getNets] {
-  if { [$net getNonDefaultRule] eq "NULL" } {
-    continue
-  }
-  if { [string match clk_climb_* [$net getName]] || [string match clk_spine_* [$net getName]] } {
-    incr ndr_kept
-  } else {
+  if { [$net getNonDefaultRule] ne "NULL" } {
     $net setNonDefaultRule NULL
     incr ndr_dropped
   }
 }
-utl::info FLW 500 "clock routing rules: $ndr_kept trunk nets keep double spacing, $ndr_dropped tap and gate nets take the default rule"
+utl::info FLW 500 "clock routing rules: $ndr_dropped nets take the default rule"
