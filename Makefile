@@ -61,7 +61,7 @@ stage_files_place        = flow/scripts/post_resize.tcl
 stage_files_cts          = $(wildcard flow/$(1)/clock.tcl)
 stage_files_scripts      = $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl flow/scripts/*.tcl)
 stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow/$(1)/clock.tcl flow/$(1)/wire_rc.tcl flow/$(1)/clock_setup.tcl \
-                           flow/$(1)/clock_trunk.tcl flow/$(1)/route.tcl \
+                           flow/$(1)/clock_trunk.tcl flow/$(1)/route.tcl flow/$(1)/route_done.tcl \
                            flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl
 stage_files_floorplan    = $(filter-out $(call stage_files_late,$(1)),$(call stage_files_scripts,$(1)))
 
@@ -282,7 +282,7 @@ top-cts: top-place
 	$(STAGE) $(TOP_WORK) cts --files $(call stage_files_cts,rpe_top) flow/rpe_top/wire_rc.tcl flow/rpe_top/clock_setup.tcl flow/rpe_top/clock_trunk.tcl -- $(TOP_ORFS) do-cts
 
 top-global-route: top-cts
-	$(STAGE) $(TOP_WORK) global_route --files flow/rpe_top/route.tcl -- $(TOP_ORFS) do-5_1_grt
+	$(STAGE) $(TOP_WORK) global_route --files flow/rpe_top/route.tcl flow/rpe_top/route_done.tcl -- $(TOP_ORFS) do-5_1_grt
 
 top-route: top-global-route
 	$(STAGE) $(TOP_WORK) route -- $(TOP_ORFS) $(DO_ROUTE)

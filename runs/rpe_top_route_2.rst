@@ -101,9 +101,16 @@ Three more findings:
   routing.
 - The router counts M7 over a slice outside its band as fully used (usage
   equal to capacity), though the slice's abstract has no M7 obstruction
-  and the top's M7 straps take about 15% of it. So nets over a slice's
-  outer two thirds have no vertical layer in the router's view. The cause
-  is not known; it leaves the overflow of run v on M7.
+  and the top's M7 straps take about 15% of it. The cause is a rule of the
+  router: where a macro has obstructions on the layer just below the
+  highest routing layer, it copies them onto the highest layer. With M7 on
+  top, each slice's M6 obstruction (the whole slice above its band, and the
+  supply straps in the band) became an M7 obstruction. A trial on a copy of
+  run v's clock-tree database with M8 made the highest layer at no
+  capacity (one extra iteration, the derates of C4) lowered the router's
+  total overflow from 21,443 to 2,775, and its M7 overflow from 18,697 to
+  73. It also shows M7 over the slices at about half its tracks, so a
+  second, smaller reduction remains that was not traced.
 - The trial "m9" of ``runs/rpe_top_route_1.rst`` did not test signal
   routing on M8 and M9: the router's resource table in its log lists M2 to
   M7 only, so those layers were never offered. Signal routing above M7 is
@@ -114,9 +121,12 @@ Three more findings:
 
 The spine is 30 um (``flow/rpe_top/setup.tcl``; die 760 x 363.7 um), and
 ``flow/rpe_top/route.tcl`` sets the derates of trial C4 (M2 0.3, M3 0.2,
-none above) and takes the doubled spacing off the tree's tap and gate nets.
-Run v is taken on from its clock-tree stage through global and detailed
-routing with these settings.
+none above), takes the doubled spacing off the tree's tap and gate nets,
+and opens M8 to the global router at no capacity so that M7 keeps its
+tracks over the slices; ``flow/rpe_top/route_done.tcl`` sets M7 back as
+the highest layer before the database is written, so detailed routing
+stays on M2 to M7. Run v is taken on from its clock-tree stage through
+global and detailed routing with these settings.
 
 Run v's placement and tree (its clock-tree stage, slow corner, estimate):
 

@@ -111,7 +111,8 @@ export HOLD_SLACK_MARGIN      = 10
 # Routing
 # ----------------------------------------------------------------------------
 # Layer derates and clock routing rules (route.tcl gives the reasons).
-export PRE_GLOBAL_ROUTE_TCL = $(RPE_FLOW)/route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(RPE_FLOW)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RPE_FLOW)/route_done.tcl
 
 # Timing is repaired after the tree (clock.tcl), and the first routed pass
 # of the top leaves its last misses to an ECO on the routed database. The

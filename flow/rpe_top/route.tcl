@@ -15,6 +15,17 @@ set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.00
 
+# Where a macro has obstructions on the layer just below the highest
+# routing layer, the global router copies them onto that highest layer. With
+# M7 on top, every slice's M6 obstruction therefore took M7 over the slice
+# too, though the abstract leaves M7 open, and the router counted about
+# 6,000 vertical overflows over the slices' outer two thirds. M8 is made the
+# highest layer here with no capacity, so that the copy lands on M8 and M7
+# keeps its tracks; route_done.tcl sets M7 back as the highest layer before
+# the database is written, for detailed routing.
+set_routing_layers -signal M2-M8 -clock M2-M8
+set_global_routing_layer_adjustment M8 1.00
+
 # The tree builder gives the clock's root nets a rule of double spacing.
 # Where those nets cross the congested spine, the global router drops the
 # rule a few nets at a time and runs its extra iterations again for each
