@@ -154,3 +154,30 @@ outer two thirds and the strips, where the router counts M7 as taken
 stopped and run again with five extra iterations
 (``flow/rpe_top/config.mk``), going on to detailed routing with what is
 left.
+
+With M8 opened at no capacity (section 4), the next global route of run v
+ended its five extra iterations with 576 overflows in all, against more
+than 100,000 in the trials on run u::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1364277        495448           36.32%             3 /  0 / 151
+    M3             2114538        694251           32.83%             0 /  4 / 23
+    M4             2122710        722946           34.06%             3 /  0 / 200
+    M5             2026156        492974           24.33%             0 /  4 / 31
+    M6             2071707        511973           24.71%             3 /  0 / 115
+    M7             4329908        298063            6.88%             1 /  3 / 56
+    Total         14029296       3215655           22.92%            10 / 11 / 576
+
+The stage then stopped in the flow's power-recovery step, whose closing
+incremental route has no ``-allow_congestion``::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Given the main route's allowance, that closing route went through, but
+the routes were then gone for the parasitic estimate that follows::
+
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+Power recovery is off and the stage's own repair is skipped, so no netlist
+change lies between the two incremental routes, and
+``flow/rpe_top/route.tcl`` now leaves the pair out.

@@ -60,4 +60,5 @@ rpe_top_route_1 u      rpe_top    placement   -53.7    -335      --        --   
 rpe_top_route_1 u      rpe_top    clock tree  -67.1    -155      -67.6     --           --   --          --
 rpe_top_route_2 C4     rpe_top    global rt   --       --        --        108,535      --   --          --
 rpe_top_route_2 v      rpe_top    clock tree  -52.5    -218      -77.1     --           --   --          --
+rpe_top_route_2 v      rpe_top    global rt   --       --        --        576          --   --          --
 =====================  =========  ==========  =======  ========  ========  ===========  ===  ==========  ======

@@ -41,15 +41,19 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 500 "clock routing rules: $ndr_dropped nets take the default rule"
 
-# The flow's power-recovery step closes with an incremental global route
-# that has no -allow_congestion, and that route stopped the stage with
-# GRT-0116 on the 576 overflows that the main route had left and allowed.
-# Incremental routes here keep the allowance of the main route.
+# The flow closes its power-recovery step with a pair of incremental global
+# routes. Without -allow_congestion the closing route stopped the stage with
+# GRT-0116 on the 576 overflows that the main route had left and allowed,
+# and with it the routes were gone for the parasitic estimate that follows
+# (EST-0005). Power recovery is off and the stage's repair is skipped, so
+# nothing changes between the two, and the pair is left out.
 if { [info commands global_route_stock] eq "" } {
   rename global_route global_route_stock
   proc global_route { args } {
-    if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
-      lappend args -allow_congestion
+    set incremental [expr { "-start_incremental" in $args || "-end_incremental" in $args }]
+    if { $incremental && $::env(RECOVER_POWER) == 0 && $::env(SKIP_INCREMENTAL_REPAIR) } {
+      utl::info FLW 501 "global_route $args left out: no netlist change to route"
+      return
     }
     uplevel 1 [list global_route_stock {*}$args]
   }
