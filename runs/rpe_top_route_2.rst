@@ -173,11 +173,18 @@ incremental route has no ``-allow_congestion``::
 
     [ERROR GRT-0116] Global routing finished with congestion.
 
-Given the main route's allowance, that closing route went through, but
-the routes were then gone for the parasitic estimate that follows::
+Given the main route's allowance, that closing route went through, but the
+stage stopped again a step later, at the parasitic estimate after the
+antenna repair::
 
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [INFO ANT-0002] Found 0 net violations.
     [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-Power recovery is off and the stage's own repair is skipped, so no netlist
-change lies between the two incremental routes, and
-``flow/rpe_top/route.tcl`` now leaves the pair out.
+The same stop came with the incremental pair left out (power recovery is
+off and the stage's own repair is skipped, so nothing changes between the
+two), so the global routes are lost in the antenna step. The kit has no
+antenna diode, so that step only checks; it is skipped in the global-route
+stage (``SKIP_ANTENNA_REPAIR``), and antennas are checked after detailed
+routing. Why the check drops the routes on the top and not on the slice
+was not found.

@@ -121,6 +121,12 @@ export POST_GLOBAL_ROUTE_TCL = $(RPE_FLOW)/route_done.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS     = 1
 
+# The kit has no antenna diode, so antenna repair in the global-route stage
+# only checks, and on the top that check left no global routes behind for
+# the parasitic estimate after it (EST-0005). It is skipped; antennas are
+# checked after detailed routing.
+export SKIP_ANTENNA_REPAIR = 1
+
 # Global routing goes on to detailed routing with what overflow is left
 # after five extra iterations. On the top each iteration took about three
 # minutes and ten of them lowered the congested cells only from 10,516 to
