@@ -142,6 +142,12 @@ hold buffers                      21,052        13,256
 hold WNS after repair (ps)        -67.6         -77.1
 ================================  ============  ============
 
+In a slow-corner session on run v's tree with the M5 wire estimate, the
+worst setup paths end on the clock-gate enables of the egress output stage
+(``u_egress/u_output/g_upstream.u_skid_gate`` -48.4 ps, ``u_out_gate``
+-36.4 ps) and then on its select registers (-8.5 ps and better); the
+configuration relays that bound run u no longer appear.
+
 5. Global route of run v
 ========================
 

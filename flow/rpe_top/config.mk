@@ -134,6 +134,9 @@ export SKIP_ANTENNA_REPAIR = 1
 # M7 as taken (runs/rpe_top_route_2.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Detailed routing stops after 30 rounds, and antenna repair takes two.
-export DETAILED_ROUTE_END_ITERATION  = 30
-export MAX_REPAIR_ANTENNAS_ITER_DRT  = 2
+# The first detailed route of the top stops after 12 rounds, so that it
+# ends in time to be read. Antenna repair after it is skipped, since without
+# a diode cell each round of it is only another detailed route; the
+# antennas are checked and reported.
+export DETAILED_ROUTE_END_ITERATION = 12
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1

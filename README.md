@@ -34,22 +34,23 @@ project's target check is 104.9 ps against 94.1 ps, and its utilization is
 60% against 50%; each stands in `signoff/pending`.
 
 The top is placed at full size with its scan chains on channels wider than
-the plan's 12 um (a 20 um spine and 18 um gaps, die 760 x 353.7 um), since
-no placement at 12 um was legal (runs/rpe_top_place_3.rst). Its clock tree
-is now the plan's: a trunk built by `flow/rpe_top/clock_trunk.tcl` climbs
-the west gap from the clock pin and runs along the spine, and pad buffers
-balance its 33 taps and the six slices' clock pins within about 30 ps at the
-slow corner (runs/rpe_top_clock_1.rst). The insertion delay is about 0.9 ns,
-against the project's target of half the period. With a reset copy for each
-placed block, placed slack is -53.7 ps and -67.1 ps after the tree (run u of
-runs/rpe_top_route_1.rst), against the -47 ps target. Hold misses by up to
-68 ps on the ingress input ports after 21,000 hold buffers. The first global
-route of the top (run t) could not remove its overflow, which gathers in the
-channels beside the slices' spine edges, with routes pushed over the slices.
-Neither a 30 um spine nor signal room on M8 and M9 removed it, and its cause
-is not found yet, so the top has no route, GDS or sign-off run. A timing ECO
-on the routed database is scripted (`make eco`) but its detailed routing
-still covers the whole die, so it is not part of the flow
+the plan's 12 um (a 30 um spine and 18 um gaps, die 760 x 363.7 um), since
+no placement at 12 um was legal (runs/rpe_top_place_3.rst) and at a 20 um
+spine the ingress bus and the egress chain, which both cross every column
+beside it, needed about a quarter more horizontal tracks than the spine and
+the slices' M6 bands hold (runs/rpe_top_route_2.rst). Its clock tree is the
+plan's: a trunk built by `flow/rpe_top/clock_trunk.tcl` climbs the west gap
+from the clock pin and runs along the spine, and pad buffers balance its 33
+taps and the six slices' clock pins within about 30 ps at the slow corner
+(runs/rpe_top_clock_1.rst). The insertion delay is about 0.9 ns, against
+the project's target of half the period. After the tree, run v of
+runs/rpe_top_route_2.rst misses setup by 52.5 ps (target -47 ps at
+placement) and hold by up to 77 ps on the ingress input ports after 13,256
+hold buffers. Its global route leaves 576 overflows in all, once the router
+is kept from copying each slice's M6 obstruction onto M7; it is being taken
+through detailed routing, and the top has no GDS or sign-off run yet. A
+timing ECO on the routed database is scripted (`make eco`) but its detailed
+routing still covers the whole die, so it is not part of the flow
 (runs/rpe_slice_eco_1.rst). The design is not signed off, and the RTL is not
 frozen. `make signoff` has not yet run from a clean checkout; its steps were
 run one at a time as the records say.
@@ -71,19 +72,19 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | slice setup and hold, every mode and corner | 0 ps or better | +17.4 ps setup (func, SS), +0.7 ps hold (FF) | `runs/rpe_slice_final_2.rst` (sign-off) |
 | slice DRC, LVS, routing | clean | pass | `runs/rpe_slice_final_2.rst` |
 | slice IR drop | 0.4% | 0.351% (estimate, typical SRAM power) | `runs/rpe_slice_final_2.rst` (sign-off) |
-| top early IR, grid alone | 2.0% | 3.77% VDD, 5.50% VDD_EC, 2.14% VSS on the 760 um die (open, estimate) | `make ir-early`, doc/specification.rst 7.2 |
+| top early IR, grid alone | 2.0% | 3.02% VDD, 5.18% VDD_EC, 2.44% VSS on the 760 x 363.7 um die (open, estimate) | `make ir-early`, run v of `runs/rpe_top_route_2.rst` |
 | slice gate simulation | every run | 22 of 22 | `runs/rpe_slice_final_2.rst` |
 | four-state acceptance and control runs | pass | pass (RTL and synthesized netlists) | `make fourstate`, doc/test.rst 7 |
 | scan shift through every chain | pass | pass: slice 3 chains (final netlist of `runs/rpe_slice_final_2.rst`), top 32 chains (a globally placed top of an earlier run, doc/test.rst 4) | `make scan-shift`, doc/test.rst |
-| top placed WNS, SS, OCV | -47 ps or better | -53.7 ps on ideal clocks, M5 wire estimate; -67.1 ps after the clock tree (open) | `runs/rpe_top_route_1.rst`, run u (9e4b5ec) |
+| top placed WNS, SS, OCV | -47 ps or better | -53.7 ps on ideal clocks, M5 wire estimate (run u); -52.5 ps after the clock tree (run v) (open) | `runs/rpe_top_route_1.rst`, `runs/rpe_top_route_2.rst` |
 | top clock tree | balanced trunk from the south pin | 33 taps and 6 slice pins within 32 ps at SS, insertion 0.91 ns (open against 470.5 ps) | `runs/rpe_top_clock_1.rst`, run t |
-| top global route | no overflow | over 20,000 congested cells beside the slices' spine edges (open) | `runs/rpe_top_route_1.rst`, run t |
+| top global route | no overflow | 576 overflows on M2 to M7 (open) | `runs/rpe_top_route_2.rst`, run v |
 | slice utilization | 50% | 60.3% (open) | `runs/rpe_slice_final_2.rst` (sign-off) |
 | SLVT share | 25% at most | 6.0% (slice, final) | `make check-targets`, `runs/rpe_slice_final_2.rst` |
 | slice cells at synthesis | 52,000 planned | 44,922 | `runs/rpe_slice_final_2.rst` |
 | top cells at synthesis | 32,000 planned | 72,178 at the first synthesis, 66,945 at run u (open) | `runs/rpe_top_place_1.rst`, `runs/rpe_top_route_1.rst` |
 | scan chains | 3 per slice, 14 top | 2,522 each (slice, final); 2,099 to 2,100 (top) | floorplan check, `runs/rpe_top_place_2.rst` |
-| channels | 12 um at most | spine 19.97 um, gaps 17.99 um (open) | `runs/rpe_top_place_3.rst` |
+| channels | 12 um at most | spine 29.96 um, gaps 17.99 um (open) | `runs/rpe_top_place_3.rst`, `runs/rpe_top_route_2.rst` |
 | mutants, slice | 85% and 70% | 30 of 30, 19 of 20 | `signoff run --only mutants` |
 | mutants, top | 85% and 70% | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 
@@ -94,8 +95,8 @@ top's scan swap and stitch, a legal placement of the whole top, and the
 project's own checks (scan shift, four-state runs, targets, flat timing,
 early IR, UPF). Open: the slice's slew on one scan-enable net and its
 utilization, the top's channel width, cell count, insertion delay, slack
-and hold, its routing congestion, route and GDS, IR at the top, and the
-ECO stage. Each open item stands in
+and hold, its remaining global-route overflow, detailed route and GDS, IR
+at the top, and the ECO stage. Each open item stands in
 `signoff/pending` with its figure.
 
 `runs/signoff.csv` holds the slice's main figures as written by
