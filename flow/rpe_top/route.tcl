@@ -43,10 +43,9 @@ utl::info FLW 500 "clock routing rules: $ndr_dropped nets take the default rule"
 
 # The flow closes its power-recovery step with a pair of incremental global
 # routes. Without -allow_congestion the closing route stopped the stage with
-# GRT-0116 on the 576 overflows that the main route had left and allowed,
-# and with it the routes were gone for the parasitic estimate that follows
-# (EST-0005). Power recovery is off and the stage's repair is skipped, so
-# nothing changes between the two, and the pair is left out.
+# GRT-0116 on the 576 overflows that the main route had left and allowed.
+# Power recovery is off and the stage's repair is skipped, so nothing
+# changes between the two, and the pair is left out.
 if { [info commands global_route_stock] eq "" } {
   rename global_route global_route_stock
   proc global_route { args } {
