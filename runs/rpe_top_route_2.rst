@@ -194,3 +194,14 @@ antenna diode, so that step only checks; it is skipped in the global-route
 stage (``SKIP_ANTENNA_REPAIR``), and antennas are checked after detailed
 routing. Why the check drops the routes on the top and not on the slice
 was not found.
+
+6. Next steps
+=============
+
+- Detailed routing of run v (``make top-route``, 12 rounds, 14 threads),
+  then ``make top-finish``, flat timing and a whole sign-off run of the top.
+- A timing ECO on the routed top for the egress output's clock-gate
+  enables and the ingress input ports' hold.
+- The slice's slew on one scan-enable net needs a split net and so a new
+  slice layout and views, which take the top back to synthesis; it is
+  planned together with the last RTL changes.
