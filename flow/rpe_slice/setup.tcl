@@ -32,3 +32,10 @@ set ::flow_setup(scan_in)           scan_in
 set ::flow_setup(scan_out)          scan_out
 set ::flow_setup(scan_out_buffer)   BUFx2_ASAP7_75t_R
 set ::flow_setup(sync_first_stage)  {(^|\.)meta(\$|$)}
+# The scan enable gets the two-level tree of scan_swap.tcl, leaves of 32
+# flops grouped by name. Left to the resizer, one BUFx10 in SLVT drove u_rx's
+# verdict entries over a long net, and after detailed routing 14 of its pins
+# missed the 0.32 ns slew limit at SS (35 at FF), with the slew in the wire
+# (runs/rpe_slice_final_2.rst, section 4).
+set ::flow_setup(scan_enable_group)  32
+set ::flow_setup(scan_enable_buffer) BUFx4_ASAP7_75t_R
