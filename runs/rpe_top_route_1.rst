@@ -114,6 +114,9 @@ m9     signal routing up to M9 on run u's tree      40,041           1,581
 
 The wider spine lowered the overflow but left it over the same places, and
 signal room on M8 and M9, whose straps the grid already holds, gave none.
+(Correction, from runs/rpe_top_route_2.rst, section 3: the m9 trial never
+offered M8 or M9 to the router, whose resource table in that log lists M2
+to M7 only, so it did not test signal routing there.)
 The global router's grid cell here is 0.57 um square, so an overflow of one
 is one track in one such cell.
 
