@@ -425,7 +425,11 @@ on ``scan_in`` and ``scan_out``. The flip-flops are swapped for scan
 flip-flops and stitched by location by the project's own scripts, since the
 flow's scan insertion fails on ASAP7. ASAP7's scan flip-flop has only an
 inverted output, so each chain inverts at every stage. No chain ends on a
-synchronizer's first stage. Each slice runs March C- on its ten SRAMs at
+synchronizer's first stage. At both levels the scan enable reaches the
+flip-flops through a two-level buffer tree that the swap script builds, one
+leaf buffer for each group of flip-flops taken in name order (32 in a slice,
+48 in the top), so that each leaf net stays within one unit. Each slice runs
+March C- on its ten SRAMs at
 ``clk`` speed, with all-zero and checkerboard backgrounds, started and read
 through the TAP.
 
