@@ -62,7 +62,8 @@ stage_files_cts          = $(wildcard flow/$(1)/clock.tcl)
 stage_files_scripts      = $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl flow/scripts/*.tcl)
 stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow/$(1)/clock.tcl flow/$(1)/wire_rc.tcl flow/$(1)/clock_setup.tcl \
                            flow/$(1)/clock_trunk.tcl flow/$(1)/route.tcl flow/$(1)/route_done.tcl \
-                           flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl
+                           flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl \
+                           flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl
 stage_files_floorplan    = $(filter-out $(call stage_files_late,$(1)),$(call stage_files_scripts,$(1)))
 
 # After synthesis each stage calls the ORFS steps themselves (do-*), not
@@ -105,7 +106,7 @@ route: global_route
 	$(STAGE) $(WORK) route -- $(ORFS) $(DO_ROUTE)
 
 finish: route
-	$(STAGE) $(WORK) finish -- $(ORFS) do-finish do-gds
+	$(STAGE) $(WORK) finish --files flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl -- $(ORFS) do-finish do-gds
 
 # Timing ECO on the routed database, written as 5_4_eco.odb beside it. It is
 # not part of the chain yet: its detailed routing still passes over the

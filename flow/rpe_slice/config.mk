@@ -78,3 +78,13 @@ export HOLD_SLACK_MARGIN      = 10
 # estimates at global routing had passed.
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
+
+# ----------------------------------------------------------------------------
+# Final slew repair
+# ----------------------------------------------------------------------------
+# Even 20% inside the limit, one net of 31 pins ended 4.5 ps over 0.32 ns on
+# extracted wires (runs/rpe_slice_final_3.rst). Ahead of the final report,
+# the drivers of pins over 95% of the limit move to a faster threshold
+# voltage of the same footprint, which changes no wire.
+export PRE_FINAL_REPORT_TCL = flow/scripts/slew_swap.tcl
+export SLEW_CHECK_SHARE     = 0.95

@@ -134,11 +134,12 @@ export SKIP_ANTENNA_REPAIR = 1
 # M7 as taken (runs/rpe_top_route_2.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The first detailed route of the top stops after four rounds, so that it
-# ends in time to be finished and signed off in one session: its first
-# round alone took about 55 minutes on 14 threads (runs/rpe_top_route_2.rst),
-# and the violations it leaves are counted and recorded. Antenna repair after it is skipped, since without
+# The first detailed route of the top stops after its first round, so that
+# it ends in time to be finished and signed off in one session: that round
+# alone takes about 90 minutes on 12 threads, and on the slice the second
+# round took longer than the first (runs/rpe_top_route_3.rst). The
+# violations it leaves are counted and recorded. Antenna repair after it is skipped, since without
 # a diode cell each round of it is only another detailed route; the
 # antennas are checked and reported.
-export DETAILED_ROUTE_END_ITERATION = 4
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
