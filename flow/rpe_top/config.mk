@@ -134,12 +134,12 @@ export SKIP_ANTENNA_REPAIR = 1
 # M7 as taken (runs/rpe_top_route_2.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The first detailed route of the top stops after its first round, so that
-# it ends in time to be finished and signed off in one session: that round
-# alone takes about 90 minutes on 12 threads, and on the slice the second
-# round took longer than the first (runs/rpe_top_route_3.rst). The
-# violations it leaves are counted and recorded. Antenna repair after it is skipped, since without
-# a diode cell each round of it is only another detailed route; the
-# antennas are checked and reported.
+# The first detailed route of the top is held to two rounds. The setting
+# counts the rounds after round 0: at 1 the router went on to a second round
+# once its first had ended. Round 0 alone took 77 minutes on 12 threads and
+# left 70,247 violations (run w of runs/rpe_top_route_3.rst), and on the
+# slice the second round took longer than the first. Antenna repair after it
+# is skipped, since without a diode cell each round of it is only another
+# detailed route; the antennas are checked and reported.
 export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
