@@ -90,4 +90,40 @@ run again on it, and sign-off after them is in section 5.
 5. Second sign-off
 ==================
 
-(filled in below once the run ends)
+The first run after the swap, with the pending row of the old slew miss
+still in ``signoff/pending``, ended ``SIGNOFF FAIL`` on that row alone::
+
+    FAIL  electrical   19 of 20 items passed
+          fail pending/*: nothing fails under the pending row rpe_slice:electrical: remove the row
+
+The row was removed, and a whole run with ``--record`` (which rewrote
+``runs/signoff.csv``, on three cores, 67 minutes) ended::
+
+    SIGNOFF PASS rpe_slice: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+==========================  ======================  ==========================
+Check                       runs/rpe_slice_final_2  This run (w)
+==========================  ======================  ==========================
+setup, worst (func, SS)     +17.4 ps                +22.8 ps
+hold, worst (FF)            +0.7 ps                 +5.7 ps
+IR drop, VDD                0.351% (estimate)       0.395% (estimate)
+slew over 0.32 ns           14 pins at SS, 35 FF    none
+clock skew (sign-off)       --                      74.6 ps
+cell area                   7,106 um2               7,092 um2
+power                       86.4 mW                 86.4 mW (estimate)
+DRC, LVS, routing           pass                    pass
+==========================  ======================  ==========================
+
+The IR drop is within 0.005 points of its 0.4% limit, on the typical-only
+SRAM power, so it is the slice's closest margin, and hold (+5.7 ps) is
+about what flat timing was seen to lose against the block alone (4 to
+6 ps). ``make check-targets`` on this slice read 6.0% SLVT, an insertion
+delay of 351.5 to 464.1 ps, utilization 59.9% and a clock skew of 112.6 ps
+against the project's 94.1 ps (sign-off's own clock check passes); the last
+two stay in ``signoff/pending``. ``make scan-shift`` passed its three
+chains of 2,522 flops (208 s).
+
+The top of ``runs/rpe_top_route_3.rst`` was built from this slice's views
+at the clock-tree stage, and its sign-off reads the final views written
+from this database, one corner a session.

@@ -16,49 +16,55 @@ and on the built tree after it, and rests on the typical-only SRAM model, so
 it is an estimate. Hold, overflow and DRC are filled in from the stage that
 measures them.
 
-=====================  =========  ==========  =======  ========  ========  ===========  ===  ==========  ======
-Run                    Level      Stage       WNS ps   TNS ps    Hold ps   Overflow     DRC  Area um2    Util
-=====================  =========  ==========  =======  ========  ========  ===========  ===  ==========  ======
-rpe_slice_place_1 a    rpe_slice  placement   -72.0    -1399     --        0.193 (GP)   --   21,250      60%
-rpe_slice_place_1 b    rpe_slice  placement   +18.0    0         --        0.163 (GP)   --   20,902      59%
-rpe_slice_place_1 c    rpe_slice  placement   +27.3    0         --        0.170 (GP)   --   20,821      59%
-rpe_slice_cts_1        rpe_slice  clock tree  +0.8     0         +9.8      --           --   21,309      60%
-rpe_slice_grt_1        rpe_slice  global rt   +0.5     0         +5.3      0            --   21,334      60%
-rpe_top_place_1 a      rpe_top    global pl.  --       --        --        diverged     --   --          --
-rpe_top_place_1 b      rpe_top    resizer     -1436.6  -1223920  --        --           --   12,973      33%
-rpe_top_place_1 c      rpe_top    resizer     -1408.4  -1531204  --        --           --   13,060      33%
-rpe_top_place_1 d      rpe_top    resizer     -569.1   -341307   --        --           --   12,947      33%
-rpe_top_place_1 d2     rpe_top    placement   -686.4   -355492   --        --           --   12,947      33%
-rpe_top_place_1 e      rpe_top    placement   -633.4   -326875   --        --           --   12,941      33%
-rpe_top_place_1 f      rpe_top    resizer     -469.7   --        --        DPL failed   --   --          --
-rpe_slice_final_1      rpe_slice  final       -5.7     -6        +1.6      0            0    21,326      60%
-rpe_slice_final_1 s/o  rpe_slice  sign-off    +15.9    0         +2.1      --           0    21,326      60%
-rpe_slice_final_1 r    rpe_slice  global rt   -71.6    -3668     --        0            --   --          --
-rpe_slice_final_1 r    rpe_slice  final       -83.7    -5582     --        0            0    21,615      61%
-rpe_slice_final_1 r/o  rpe_slice  sign-off    -83.7    -1041     -16.8     --           --   21,615      61%
-rpe_top_place_2 g      rpe_top    global pl.  --       --        --        RSZ-2008     --   --          --
-rpe_top_place_2 h      rpe_top    legalizer   --       --        --        DPL stalled  --   --          --
-rpe_top_place_2 i      rpe_top    resizer     --       --        --        63k bufs     --   --          --
-rpe_top_place_2 j, k   rpe_top    global pl.  --       --        --        diverged     --   --          --
-rpe_top_place_2 m      rpe_top    global pl.  --       --        --        diverged     --   --          --
-rpe_top_place_2 n      rpe_top    legalizer   --       --        --        DPL stalled  --   --          --
-rpe_top_place_3 o      rpe_top    legalizer   --       --        --        DPL failed   --   --          --
-rpe_top_place_3 p      rpe_top    placement   -1601.7  -2771850  --        --           --   18,346      36%
-rpe_top_place_3 r      rpe_top    placement   -824.5   -1979123  --        --           --   18,683      36%
-rpe_top_place_3 r      rpe_top    clock tree  --       --        --        DPL failed   --   --          --
-rpe_top_place_3 s      rpe_top    placement   -427.3   -69972    --        --           --   16,885      33%
-rpe_top_place_3 s      rpe_top    clock tree  -238.3   --        -392.3    --           --   --          --
-rpe_slice_final_2      rpe_slice  clock tree  0.0      0         +9.8      --           --   --          --
-rpe_slice_final_2      rpe_slice  global rt   -5.2     -7        --        0            --   --          --
-rpe_slice_final_2      rpe_slice  final       -21.1    -163      --        0            0    21,151      60%
-rpe_slice_final_2 s/o  rpe_slice  sign-off    +17.4    0         +0.7      --           0    21,151      60%
-rpe_top_clock_1 trial  rpe_top    clock tree  -396.9   -50964    -126.4    --           --   --          --
-rpe_top_route_1 t      rpe_top    placement   -201.2   -18930    --        --           --   --          --
-rpe_top_route_1 t      rpe_top    clock tree  -147.0   -1606     -63.1     --           --   --          --
-rpe_top_route_1 t      rpe_top    global rt   --       --        --        >20,000      --   --          --
-rpe_top_route_1 u      rpe_top    placement   -53.7    -335      --        --           --   --          --
-rpe_top_route_1 u      rpe_top    clock tree  -67.1    -155      -67.6     --           --   --          --
-rpe_top_route_2 C4     rpe_top    global rt   --       --        --        108,535      --   --          --
-rpe_top_route_2 v      rpe_top    clock tree  -52.5    -218      -77.1     --           --   --          --
-rpe_top_route_2 v      rpe_top    global rt   --       --        --        576          --   --          --
-=====================  =========  ==========  =======  ========  ========  ===========  ===  ==========  ======
+=====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======
+Run                    Level      Stage       WNS ps   TNS ps    Hold ps   Overflow     DRC      Area um2    Util
+=====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======
+rpe_slice_place_1 a    rpe_slice  placement   -72.0    -1399     --        0.193 (GP)   --       21,250      60%
+rpe_slice_place_1 b    rpe_slice  placement   +18.0    0         --        0.163 (GP)   --       20,902      59%
+rpe_slice_place_1 c    rpe_slice  placement   +27.3    0         --        0.170 (GP)   --       20,821      59%
+rpe_slice_cts_1        rpe_slice  clock tree  +0.8     0         +9.8      --           --       21,309      60%
+rpe_slice_grt_1        rpe_slice  global rt   +0.5     0         +5.3      0            --       21,334      60%
+rpe_top_place_1 a      rpe_top    global pl.  --       --        --        diverged     --       --          --
+rpe_top_place_1 b      rpe_top    resizer     -1436.6  -1223920  --        --           --       12,973      33%
+rpe_top_place_1 c      rpe_top    resizer     -1408.4  -1531204  --        --           --       13,060      33%
+rpe_top_place_1 d      rpe_top    resizer     -569.1   -341307   --        --           --       12,947      33%
+rpe_top_place_1 d2     rpe_top    placement   -686.4   -355492   --        --           --       12,947      33%
+rpe_top_place_1 e      rpe_top    placement   -633.4   -326875   --        --           --       12,941      33%
+rpe_top_place_1 f      rpe_top    resizer     -469.7   --        --        DPL failed   --       --          --
+rpe_slice_final_1      rpe_slice  final       -5.7     -6        +1.6      0            0        21,326      60%
+rpe_slice_final_1 s/o  rpe_slice  sign-off    +15.9    0         +2.1      --           0        21,326      60%
+rpe_slice_final_1 r    rpe_slice  global rt   -71.6    -3668     --        0            --       --          --
+rpe_slice_final_1 r    rpe_slice  final       -83.7    -5582     --        0            0        21,615      61%
+rpe_slice_final_1 r/o  rpe_slice  sign-off    -83.7    -1041     -16.8     --           --       21,615      61%
+rpe_top_place_2 g      rpe_top    global pl.  --       --        --        RSZ-2008     --       --          --
+rpe_top_place_2 h      rpe_top    legalizer   --       --        --        DPL stalled  --       --          --
+rpe_top_place_2 i      rpe_top    resizer     --       --        --        63k bufs     --       --          --
+rpe_top_place_2 j, k   rpe_top    global pl.  --       --        --        diverged     --       --          --
+rpe_top_place_2 m      rpe_top    global pl.  --       --        --        diverged     --       --          --
+rpe_top_place_2 n      rpe_top    legalizer   --       --        --        DPL stalled  --       --          --
+rpe_top_place_3 o      rpe_top    legalizer   --       --        --        DPL failed   --       --          --
+rpe_top_place_3 p      rpe_top    placement   -1601.7  -2771850  --        --           --       18,346      36%
+rpe_top_place_3 r      rpe_top    placement   -824.5   -1979123  --        --           --       18,683      36%
+rpe_top_place_3 r      rpe_top    clock tree  --       --        --        DPL failed   --       --          --
+rpe_top_place_3 s      rpe_top    placement   -427.3   -69972    --        --           --       16,885      33%
+rpe_top_place_3 s      rpe_top    clock tree  -238.3   --        -392.3    --           --       --          --
+rpe_slice_final_2      rpe_slice  clock tree  0.0      0         +9.8      --           --       --          --
+rpe_slice_final_2      rpe_slice  global rt   -5.2     -7        --        0            --       --          --
+rpe_slice_final_2      rpe_slice  final       -21.1    -163      --        0            0        21,151      60%
+rpe_slice_final_2 s/o  rpe_slice  sign-off    +17.4    0         +0.7      --           0        21,151      60%
+rpe_top_clock_1 trial  rpe_top    clock tree  -396.9   -50964    -126.4    --           --       --          --
+rpe_top_route_1 t      rpe_top    placement   -201.2   -18930    --        --           --       --          --
+rpe_top_route_1 t      rpe_top    clock tree  -147.0   -1606     -63.1     --           --       --          --
+rpe_top_route_1 t      rpe_top    global rt   --       --        --        >20,000      --       --          --
+rpe_top_route_1 u      rpe_top    placement   -53.7    -335      --        --           --       --          --
+rpe_top_route_1 u      rpe_top    clock tree  -67.1    -155      -67.6     --           --       --          --
+rpe_top_route_2 C4     rpe_top    global rt   --       --        --        108,535      --       --          --
+rpe_top_route_2 v      rpe_top    clock tree  -52.5    -218      -77.1     --           --       --          --
+rpe_top_route_2 v      rpe_top    global rt   --       --        --        576          --       --          --
+rpe_slice_final_3      rpe_slice  clock tree  0.0      0         +9.7      --           --       --          --
+rpe_slice_final_3      rpe_slice  final       -7.8     -90       --        0            0        21,137      60%
+rpe_slice_final_3 s/o  rpe_slice  sign-off    +22.8    0         +5.7      --           0        21,137      60%
+rpe_top_route_3 w      rpe_top    clock tree  -57.0    -858      -67.4     --           --       --          --
+rpe_top_route_3 w      rpe_top    global rt   --       --        --        769          --       --          --
+rpe_top_route_3 w      rpe_top    det. route  --       --        --        --           70,247   --          --
+=====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

@@ -24,14 +24,15 @@ project's own checks).
 
 ## Status
 
-The slice has had three full passes to GDS and a whole `signoff run`. The
-third (runs/rpe_slice_final_2.rst), with the select registers of its wide
-multiplexers copied per 32 bits, meets setup (+17.4 ps) and hold (+0.7 ps)
-in every mode and corner, and passes equivalence, the RTL comparison, IR,
-DRC, LVS and routing in sign-off. It still misses the slew limit on 14 pins
-of one scan-enable net by at most 9 ps at SS, its clock skew in the
-project's target check is 104.9 ps against 94.1 ps, and its utilization is
-60% against 50%; each stands in `signoff/pending`.
+The slice has had four full passes to GDS and a whole `signoff run`. The
+fourth (run w, runs/rpe_slice_final_3.rst), built again from the checkout
+on a new machine with a two-level scan-enable tree and a slew hook ahead of
+the final report, ends `SIGNOFF PASS`: setup +22.8 ps and hold +5.7 ps in
+every mode and corner, IR 0.395% against 0.4% (estimate), and equivalence,
+the RTL comparison, electrical, DRC, LVS and routing all pass. Outside the
+sign-off command, its clock skew in the project's target check is 112.6 ps
+against 94.1 ps and its utilization 60% against 50%; both stand in
+`signoff/pending`.
 
 The top is placed at full size with its scan chains on channels wider than
 the plan's 12 um (a 30 um spine and 18 um gaps, die 760 x 363.7 um), since
@@ -41,17 +42,17 @@ beside it, needed about a quarter more horizontal tracks than the spine and
 the slices' M6 bands hold (runs/rpe_top_route_2.rst). Its clock tree is the
 plan's: a trunk built by `flow/rpe_top/clock_trunk.tcl` climbs the west gap
 from the clock pin and runs along the spine, and pad buffers balance its 33
-taps and the six slices' clock pins within about 30 ps at the slow corner
-(runs/rpe_top_clock_1.rst). The insertion delay is about 0.9 ns, against
-the project's target of half the period. After the tree, run v of
-runs/rpe_top_route_2.rst misses setup by 52.5 ps (target -47 ps at
-placement) and hold by up to 77 ps on the ingress input ports after 13,256
-hold buffers. Its global route leaves 576 overflows in all, once the router
-is kept from copying each slice's M6 obstruction onto M7; it is being taken
-through detailed routing, and the top has no GDS or sign-off run yet. A
-timing ECO on the routed database is scripted (`make eco`) but its detailed
-routing still covers the whole die, so it is not part of the flow
-(runs/rpe_slice_eco_1.rst). The design is not signed off, and the RTL is not
+taps and the six slices' clock pins (within 60 ps in run w); the insertion
+delay is 0.63 to 1.14 ns on the placement estimate, against the project's
+target of half the period. Run w of runs/rpe_top_route_3.rst, the top
+rebuilt on the new slice, misses setup by 57.0 ps after the tree (target
+-47 ps at placement) and hold by up to 67 ps on the ingress input ports
+after 14,010 hold buffers; its global route leaves 769 overflows, and the
+first round of detailed routing 70,247 violations after 77 minutes, so the
+route was stopped and the top has no routed database, GDS or sign-off run
+yet. A timing ECO on the routed database is scripted (`make eco`) but its
+detailed routing still covers the whole die, so it is not part of the flow
+(runs/rpe_slice_eco_1.rst). The top is not signed off, and the RTL is not
 frozen. `make signoff` has not yet run from a clean checkout; its steps were
 run one at a time as the records say.
 
@@ -69,38 +70,39 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | parity read issue to write-back | 6 cycles | 3 | `rtl/rpe_parity.sv` |
 | coverage, slice | 90% lines and branches | 100%, 99.7% | `signoff run --only coverage`, 2026-12-25 |
 | coverage, top | 90% lines and branches | 99.8%, 99.6% | `signoff run --only coverage`, 2026-12-25 |
-| slice setup and hold, every mode and corner | 0 ps or better | +17.4 ps setup (func, SS), +0.7 ps hold (FF) | `runs/rpe_slice_final_2.rst` (sign-off) |
-| slice DRC, LVS, routing | clean | pass | `runs/rpe_slice_final_2.rst` |
-| slice IR drop | 0.4% | 0.351% (estimate, typical SRAM power) | `runs/rpe_slice_final_2.rst` (sign-off) |
+| slice setup and hold, every mode and corner | 0 ps or better | +22.8 ps setup (func, SS), +5.7 ps hold (FF) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
+| slice DRC, LVS, routing, electrical | clean | pass | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
+| slice IR drop | 0.4% | 0.395% (estimate, typical SRAM power) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | top early IR, grid alone | 2.0% | 3.02% VDD, 5.18% VDD_EC, 2.44% VSS on the 760 x 363.7 um die (open, estimate) | `make ir-early`, run v of `runs/rpe_top_route_2.rst` |
-| slice gate simulation | every run | 22 of 22 | `runs/rpe_slice_final_2.rst` |
+| slice gate simulation | every run | 22 of 22 | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | four-state acceptance and control runs | pass | pass (RTL and synthesized netlists) | `make fourstate`, doc/test.rst 7 |
-| scan shift through every chain | pass | pass: slice 3 chains (final netlist of `runs/rpe_slice_final_2.rst`), top 32 chains (a globally placed top of an earlier run, doc/test.rst 4) | `make scan-shift`, doc/test.rst |
-| top placed WNS, SS, OCV | -47 ps or better | -53.7 ps on ideal clocks, M5 wire estimate (run u); -52.5 ps after the clock tree (run v) (open) | `runs/rpe_top_route_1.rst`, `runs/rpe_top_route_2.rst` |
-| top clock tree | balanced trunk from the south pin | 33 taps and 6 slice pins within 32 ps at SS, insertion 0.91 ns (open against 470.5 ps) | `runs/rpe_top_clock_1.rst`, run t |
-| top global route | no overflow | 576 overflows on M2 to M7 (open) | `runs/rpe_top_route_2.rst`, run v |
-| slice utilization | 50% | 60.3% (open) | `runs/rpe_slice_final_2.rst` (sign-off) |
-| SLVT share | 25% at most | 6.0% (slice, final) | `make check-targets`, `runs/rpe_slice_final_2.rst` |
-| slice cells at synthesis | 52,000 planned | 44,922 | `runs/rpe_slice_final_2.rst` |
-| top cells at synthesis | 32,000 planned | 72,178 at the first synthesis, 66,945 at run u (open) | `runs/rpe_top_place_1.rst`, `runs/rpe_top_route_1.rst` |
-| scan chains | 3 per slice, 14 top | 2,522 each (slice, final); 2,099 to 2,100 (top) | floorplan check, `runs/rpe_top_place_2.rst` |
+| scan shift through every chain | pass | slice 3 chains of 2,522 pass (final netlist of run w); top 32 chains traced on the globally routed top of run w, shift result in `runs/rpe_top_route_3.rst` | `make scan-shift`, doc/test.rst |
+| top placed WNS, SS, OCV | -47 ps or better | -53.7 ps on ideal clocks, M5 wire estimate (run u); -52.5 ps (run v) and -57.0 ps (run w) after the clock tree (open) | `runs/rpe_top_route_1.rst`, `runs/rpe_top_route_2.rst`, `runs/rpe_top_route_3.rst` |
+| top clock tree | balanced trunk from the south pin | 6 slice pins within 60.2 ps, insertion 0.63 to 1.14 ns and skew 511.4 ps at the flip-flops on the placement estimate (open against 470.5 ps and 94.1 ps) | `runs/rpe_top_clock_1.rst`, `runs/rpe_top_route_3.rst`, run w |
+| top global route | no overflow | 769 overflows on M2 to M7 (run w; 576 in run v) (open) | `runs/rpe_top_route_3.rst`, run w |
+| top detailed route | no violation | 70,247 violations after the first round, then stopped (open) | `runs/rpe_top_route_3.rst`, run w |
+| slice utilization | 50% | 60.3% (open) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
+| SLVT share | 25% at most | 6.0% (slice, final); 0% (top, run w) | `make check-targets`, runs w |
+| slice cells at synthesis | 52,000 planned | 44,922 | `runs/rpe_slice_final_3.rst` |
+| top cells at synthesis | 32,000 planned | 72,178 at the first synthesis, 66,945 at runs u and w (open) | `runs/rpe_top_place_1.rst`, `runs/rpe_top_route_3.rst` |
+| scan chains | 3 per slice, 14 top | 2,522 each (slice, final); 2,102 to 2,103 (top, run w) | floorplan check, `runs/rpe_top_route_3.rst` |
 | channels | 12 um at most | spine 29.96 um, gaps 17.99 um (open) | `runs/rpe_top_place_3.rst`, `runs/rpe_top_route_2.rst` |
 | mutants, slice | 85% and 70% | 30 of 30, 19 of 20 | `signoff run --only mutants` |
 | mutants, top | 85% and 70% | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 
 Closed: the specification and review table, the full RTL with both benches,
 coverage and mutants in CI, constraints for every mode, the slice through
-GDS with timing, equivalence, IR, DRC and LVS passing in sign-off, the
-top's scan swap and stitch, a legal placement of the whole top, and the
-project's own checks (scan shift, four-state runs, targets, flat timing,
-early IR, UPF). Open: the slice's slew on one scan-enable net and its
-utilization, the top's channel width, cell count, insertion delay, slack
-and hold, its remaining global-route overflow, detailed route and GDS, IR
-at the top, and the ECO stage. Each open item stands in
-`signoff/pending` with its figure.
+GDS with `SIGNOFF PASS`, the top's scan swap and stitch, a legal placement
+of the whole top with its clock tree and global route, and the project's
+own checks (scan shift, four-state runs, targets, flat timing, early IR,
+UPF). Open: the slice's utilization and clock skew in the project's target
+check, the top's channel width, cell count, insertion delay, slack and hold,
+its global-route overflow and detailed route, its GDS and sign-off, IR at
+the top, and the ECO stage. Each open item stands in `signoff/pending` with
+its figure.
 
 `runs/signoff.csv` holds the slice's main figures as written by
-`signoff run --record` on the slice of `runs/rpe_slice_final_2.rst`.
+`signoff run --record` on the slice of `runs/rpe_slice_final_3.rst` (run w).
 
 The mutant check leaves survivors that no test allowed by the specification
 can show; the arguments are in `runs/mutants_1.rst`.
