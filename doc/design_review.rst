@@ -110,7 +110,8 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
      - The slice's M6 straps continue through the band at their normal pitch.
      - The early IR run on the slice grid (``make ir-early``): 0.21% on VDD
        and 0.19% on VSS against 0.4% (estimate). Sign-off on the routed
-       slice: 0.351% (``runs/rpe_slice_final_2.rst``, estimate).
+       slice: 0.395% in run w (``runs/rpe_slice_final_3.rst``, estimate;
+       0.351% in ``runs/rpe_slice_final_2.rst``).
    * - R12
      - Shared bump array spacing gives about 3.0% at the top.
      - S
@@ -133,7 +134,8 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
      - The flow's SDC leaves ``scan_en`` free, and sign-off's ``shift`` holds
        it.
      - Shift-mode hold at FF in sign-off: passes on the routed slice, by
-       0.7 ps (``runs/rpe_slice_final_2.rst``); the top is not routed yet.
+       5.7 ps in run w (``runs/rpe_slice_final_3.rst``); the top is not
+       routed yet.
    * - R15
      - Waiting for ``idle`` while clamped ended at once.
      - M

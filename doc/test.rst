@@ -131,12 +131,17 @@ top    ``3_3_place_gp``, slice    32      as above               pass    760 s
        ``6_final``
 slice  ``6_final`` of             3       2,522 2,522 2,522      pass    130 s
        ``rpe_slice_final_2``
+slice  ``6_final`` of run w       3       2,522 2,522 2,522      pass    208 s
+top    ``5_1_grt`` of run w,      32      slice chains 2,522,    pass    978 s
+       slice ``6_final``                  14 top chains of
+                                          2,102 to 2,103
 =====  =========================  ======  =====================  ======  ======
 
-At the top, 73,574 scan flip-flops are on the chains and 367 other
+At the top, 73,574 scan flip-flops (74,837 in run w) are on the chains and 367 other
 sequential cells (the TAP registers with their synchronizers, and the POWER
-register with its age count) are on none. In the last run the trace, compile
-and shift took 40, 62 and 655 s.
+register with its age count) are on none. In the run of an earlier top the
+trace, compile and shift took 40, 62 and 655 s; in run w the shift alone
+took about 820 s.
 
 5. Coverage
 ===========

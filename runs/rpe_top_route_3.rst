@@ -106,8 +106,10 @@ the placement wire estimate (no extraction)::
 
 Regions, pins and the SLVT share (0%) pass. ``make scan-shift BLOCK=rpe_top
 SCAN_STAGE=5_1_grt SCAN_SLICE_STAGE=6_final`` traced all 32 chains
-through the top of run w and the slice of ``runs/rpe_slice_final_3.rst``;
-its result is in section 5.
+through the top of run w and the slice of ``runs/rpe_slice_final_3.rst``
+(74,837 scan flops, 367 other sequential cells on none) and shifted them
+for 5,237 cycles with no mismatch and no unknown bit (``PASS  scan shift
+of rpe_top in 978 s``).
 
 5. Next steps
 =============

@@ -76,7 +76,7 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | top early IR, grid alone | 2.0% | 3.02% VDD, 5.18% VDD_EC, 2.44% VSS on the 760 x 363.7 um die (open, estimate) | `make ir-early`, run v of `runs/rpe_top_route_2.rst` |
 | slice gate simulation | every run | 22 of 22 | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | four-state acceptance and control runs | pass | pass (RTL and synthesized netlists) | `make fourstate`, doc/test.rst 7 |
-| scan shift through every chain | pass | slice 3 chains of 2,522 pass (final netlist of run w); top 32 chains traced on the globally routed top of run w, shift result in `runs/rpe_top_route_3.rst` | `make scan-shift`, doc/test.rst |
+| scan shift through every chain | pass | pass: slice 3 chains of 2,522 (final netlist of run w), top 32 chains (globally routed top of run w with the final slice) | `make scan-shift`, doc/test.rst |
 | top placed WNS, SS, OCV | -47 ps or better | -53.7 ps on ideal clocks, M5 wire estimate (run u); -52.5 ps (run v) and -57.0 ps (run w) after the clock tree (open) | `runs/rpe_top_route_1.rst`, `runs/rpe_top_route_2.rst`, `runs/rpe_top_route_3.rst` |
 | top clock tree | balanced trunk from the south pin | 6 slice pins within 60.2 ps, insertion 0.63 to 1.14 ns and skew 511.4 ps at the flip-flops on the placement estimate (open against 470.5 ps and 94.1 ps) | `runs/rpe_top_clock_1.rst`, `runs/rpe_top_route_3.rst`, run w |
 | top global route | no overflow | 769 overflows on M2 to M7 (run w; 576 in run v) (open) | `runs/rpe_top_route_3.rst`, run w |
