@@ -111,6 +111,10 @@ through the top of run w and the slice of ``runs/rpe_slice_final_3.rst``
 for 5,237 cycles with no mismatch and no unknown bit (``PASS  scan shift
 of rpe_top in 978 s``).
 
+``signoff run signoff/rpe_top.toml --early build/rpe_top/results/5_1_grt.odb``
+(its own ``--out``) passed on run w: lock, placement (2 items), exceptions
+(3), constrained (33) and sdc (39), ``SIGNOFF PARTIAL`` as an early run is.
+
 5. Next steps
 =============
 
