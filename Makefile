@@ -55,7 +55,7 @@ STAGE = python3 flow/scripts/stage.py$(if $(ADOPT), --adopt)$(if $(DRY), --dry)
 # script of the block is a floorplan input. ports.sdc reads the sign-off's
 # SDC procedures. The core count is left out, since it does not change the
 # results.
-stage_files_synth        = flow/$(1)/config.mk $(wildcard constraints/$(1)/*.sdc constraints/*.tcl) /opt/signoff/sdc.tcl
+stage_files_synth        = flow/$(1)/config.mk $(wildcard flow/$(1)/register_copies.tcl constraints/$(1)/*.sdc constraints/*.tcl) /opt/signoff/sdc.tcl
 stage_files_global_place = flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl
 stage_files_place        = flow/scripts/post_resize.tcl
 stage_files_cts          = $(wildcard flow/$(1)/clock.tcl)
@@ -64,7 +64,7 @@ stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow
                            flow/$(1)/clock_trunk.tcl flow/$(1)/route.tcl flow/$(1)/route_done.tcl \
                            flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl \
                            flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl flow/$(1)/route_more.tcl
-stage_files_floorplan    = $(filter-out $(call stage_files_late,$(1)),$(call stage_files_scripts,$(1)))
+stage_files_floorplan    = $(filter-out $(call stage_files_late,$(1)) $(call stage_files_synth,$(1)),$(call stage_files_scripts,$(1)))
 
 # After synthesis each stage calls the ORFS steps themselves (do-*), not
 # their result files, because ORFS rebuilds from synthesis whenever any

@@ -69,4 +69,5 @@ rpe_top_route_3 w      rpe_top    global rt   --       --        --        769  
 rpe_top_route_3 w      rpe_top    det. route  --       --        --        --           70,247   --          --
 rpe_top_route_4 x      rpe_top    det. route  --       --        --        --           21,131   --          --
 rpe_top_route_4 x s/o  rpe_top    sign-off    -776.6   -59,260   -124.9    --           19,646   18,758      85%
+rpe_top_rtl_1          rpe_top    synthesis   --       --        --        --           --       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

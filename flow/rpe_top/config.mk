@@ -38,6 +38,9 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE          =
 
+# Egress control registers kept apart from their copies
+export SYNTH_CANONICALIZE_TCL  = $(RPE_FLOW)/register_copies.tcl
+
 # ----------------------------------------------------------------------------
 # Corners for timing repair
 # ----------------------------------------------------------------------------
