@@ -355,7 +355,11 @@ skid register, the upstream input or one of its two local inputs. The upstream
 input has ``UPSTREAM_WEIGHT`` turns in each round (0, 2 and 4 for columns 0, 1
 and 2) and each local input one, and a turn whose source is empty passes to
 the next source that has a beat. The east output and skid registers are a
-stage with no local inputs, whose output register drives ``egr_*``.
+stage with no local inputs, whose output register drives ``egr_*``. The skid
+data register takes every upstream beat that arrives while it is empty,
+whether or not the beat also passes on in that cycle, and its contents count
+only while its valid bit is set. Its clock gate therefore does not wait for
+``out_ready``, which at the east stage is the ``egr_tready`` port.
 
 A stage computes the grant of the next cycle from the ``_next`` valids and
 its own next state, and registers it as a one-hot source select, with one

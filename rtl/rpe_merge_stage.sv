@@ -185,9 +185,14 @@ module rpe_merge_stage #(
     assign skid_load = arrive && !(out_free && grant_u);
     assign skid_valid_next = skid_load || (skid_valid && !(out_free && grant_u));
 
+    // The skid data register is clocked on every arrival, whether or not
+    // the beat also passes on, since it is read only while skid_valid is
+    // set. Its gate enable then leaves out out_ready, which at the output
+    // stage is the egr_tready port, and whose port budget left the gate's
+    // enable 52 ps short at placement.
     rpe_clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (skid_load),
+      .enable      (arrive),
       .test_enable (scan_en),
       .gated_clk   (skid_clk)
     );

@@ -37,3 +37,9 @@ set_false_path -setup -from [get_ports scan_en]
 # functional period (interface datasheet, section 11.3), so its setup is not
 # timed in the flow. Its hold is still repaired.
 set_false_path -setup -to [get_ports scan_out*]
+
+# The slice's timing view gives its input pins no slew limit, so repair
+# left 530 um configuration nets to two slices unrepeated (1.25 to 1.34 ns
+# at the slice pins after placement, runs/rpe_top_route_5.rst). The design
+# takes the cells' 320 ps limit, which sign-off also applies to those pins.
+set_max_transition 320 [current_design]

@@ -7,13 +7,17 @@
 # rest of a slice only M7 runs. The 512-bit ingress bus and the egress merge
 # chain both cross every column there, and the platform's flat derate of
 # 25% on every layer (fastroute.tcl) leaves less room than they need
-# (runs/rpe_top_route_2.rst). The derate is kept on the layers that reach
-# the cells' pins (M2, M3), where pin access takes its share, and removed
-# above, where the bands hold no pins and the supply straps are already
-# blockages of their own.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4-M7 0.00
+# (runs/rpe_top_route_2.rst). The derate is removed on M6 and M7, which
+# hold no pins, carry the bands and the drops, and whose supply straps are
+# already blockages of their own. The spine's own wiring stays on M2 to M4.
+# Run x routed them with no derate on M4 and 30% on M2, and detailed routing
+# left two thirds of its 21,131 violations there, in the spine
+# (runs/rpe_top_route_4.rst), so those layers keep room for the router.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.00
 
 # Where a macro has obstructions on the layer just below the highest
 # routing layer, the global router copies them onto that highest layer. With
@@ -23,7 +27,13 @@ set_global_routing_layer_adjustment M4-M7 0.00
 # highest layer here with no capacity, so that the copy lands on M8 and M7
 # keeps its tracks; route_done.tcl sets M7 back as the highest layer before
 # the database is written, for detailed routing.
-set_routing_layers -signal M2-M8 -clock M2-M8
+#
+# The clock tree is built and balanced on M5's resistance (clock_setup.tcl),
+# so its nets are kept to M4 and up, where the resistance is close to it.
+# M2 and M3 are about twice as resistive. Run x, whose clock could take
+# them, read 250 ps of skew among the top's flip-flops on its routed wires,
+# against taps balanced on the placement estimate (runs/rpe_top_route_4.rst).
+set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.00
 
 # The tree builder gives the clock's root nets a rule of double spacing.
