@@ -33,9 +33,12 @@ source $constraints/crossings.sdc
 # so that repair builds no die-wide tree of fast buffers for it.
 set_false_path -setup -from [get_ports scan_en]
 
-# scan_out is sampled only in shift, at 10 ns, and carries no data at the
-# functional period (interface datasheet, section 11.3), so its setup is not
-# timed in the flow. Its hold is still repaired.
+# scan_in and scan_out carry data only in shift, at 10 ns, and none at the
+# functional period (interface datasheet, section 11.3), so their setup is
+# not timed in the flow. Their hold is still repaired. Timed at 941 ps, the
+# wire from scan_in[21] on the south edge to its chain's first flip-flop,
+# 300 um north, was the worst path of run z's placement (-57.7 ps).
+set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
 # The slice's timing view gives its input pins no slew limit, so repair
