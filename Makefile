@@ -63,7 +63,8 @@ stage_files_scripts      = $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl flow/script
 stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow/$(1)/clock.tcl flow/$(1)/wire_rc.tcl flow/$(1)/clock_setup.tcl \
                            flow/$(1)/clock_trunk.tcl flow/$(1)/route.tcl flow/$(1)/route_done.tcl \
                            flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl \
-                           flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl flow/$(1)/route_more.tcl
+                           flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl flow/$(1)/route_more.tcl \
+                           flow/scripts/scan_order.tcl
 stage_files_floorplan    = $(filter-out $(call stage_files_late,$(1)) $(call stage_files_synth,$(1)),$(call stage_files_scripts,$(1)))
 
 # After synthesis each stage calls the ORFS steps themselves (do-*), not
@@ -280,7 +281,8 @@ top-place: top-global-place
 	$(STAGE) $(TOP_WORK) place --files $(stage_files_place) flow/rpe_top/wire_rc.tcl -- $(TOP_ORFS) $(DO_PLACE)
 
 top-cts: top-place
-	$(STAGE) $(TOP_WORK) cts --files $(call stage_files_cts,rpe_top) flow/rpe_top/wire_rc.tcl flow/rpe_top/clock_setup.tcl flow/rpe_top/clock_trunk.tcl -- $(TOP_ORFS) do-cts
+	$(STAGE) $(TOP_WORK) cts --files $(call stage_files_cts,rpe_top) flow/rpe_top/wire_rc.tcl flow/rpe_top/clock_setup.tcl flow/rpe_top/clock_trunk.tcl \
+	  flow/scripts/scan_order.tcl -- $(TOP_ORFS) do-cts
 
 top-global-route: top-cts
 	$(STAGE) $(TOP_WORK) global_route --files flow/rpe_top/route.tcl flow/rpe_top/route_done.tcl -- $(TOP_ORFS) do-5_1_grt

@@ -443,8 +443,10 @@ draws them, the same grid gives 6.13% on VDD_EC and 4.93% on VSS.
 Each slice has three scan chains and the top fourteen, so that all 32 come out
 on ``scan_in`` and ``scan_out``. The flip-flops are swapped for scan
 flip-flops and stitched by location by the project's own scripts, since the
-flow's scan insertion fails on ASAP7. ASAP7's scan flip-flop has only an
-inverted output, so each chain inverts at every stage. No chain ends on a
+flow's scan insertion fails on ASAP7. Once the top's clock tree is built, its
+chains are stitched again in the order of the tree, so that consecutive
+flip-flops share a leaf of the tree wherever they can. ASAP7's scan flip-flop
+has only an inverted output, so each chain inverts at every stage. No chain ends on a
 synchronizer's first stage. At both levels the scan enable reaches the
 flip-flops through a two-level buffer tree that the swap script builds, one
 leaf buffer for each group of flip-flops taken in name order (32 in a slice,

@@ -15,8 +15,9 @@ chains, except the TAP registers and the POWER register with its age count.
 Slice ``s`` has three chains, from ``scan_in[3s+2:3s]`` to
 ``scan_out[3s+2:3s]`` at the top, and the top has its own fourteen on bits
 31:18 (interface datasheet, section 11.3). The flip-flops are swapped for
-ASAP7's SDFH scan flip-flop and stitched by location in the flow. SDFH has
-only an inverted output, so each stage inverts.
+ASAP7's SDFH scan flip-flop and stitched by location in the flow, and the
+top's chains are stitched again along its clock tree once it is built. SDFH
+has only an inverted output, so each stage inverts.
 
 In shift, ``scan_en`` = 1 selects the scan input of every flip-flop and holds
 every ICGx1 clock gate open through its SE pin. ``scan_mode`` = 1 forces the

@@ -70,4 +70,10 @@ rpe_top_route_3 w      rpe_top    det. route  --       --        --        --   
 rpe_top_route_4 x      rpe_top    det. route  --       --        --        --           21,131   --          --
 rpe_top_route_4 x s/o  rpe_top    sign-off    -776.6   -59,260   -124.9    --           19,646   18,758      85%
 rpe_top_rtl_1          rpe_top    synthesis   --       --        --        --           --       --          --
+rpe_top_hold_1 ref     rpe_top    clock tree  -64.1    -742      -70.6     --           --       --          --
+rpe_top_hold_1 a       rpe_top    clock tree  -64.6    -908      -25.0     --           --       --          --
+rpe_top_hold_1 b       rpe_top    clock tree  -69.3    -2,702    -48.2     --           --       --          --
+rpe_top_hold_1 a+b     rpe_top    clock tree  -68.8    -4,135    -48.6     --           --       --          --
+rpe_top_hold_1 c       rpe_top    clock tree  -90.6    -2,069    -70.3     --           --       --          --
+rpe_top_hold_1 commit  rpe_top    clock tree  -64.6    -556      -25.0     --           --       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

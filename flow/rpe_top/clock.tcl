@@ -10,7 +10,17 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 # builder, in this same session.
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
+trunk_reconnect
 trunk_balance 3
+
+# ----------------------------------------------------------------------------
+# Scan order along the tree
+# ----------------------------------------------------------------------------
+# The chains are stitched by location at global placement, before the tree
+# exists, and a link between two leaves met up to 84 ps of skew at the fast
+# corner (15,472 SI pins under the hold margin). They are stitched again here
+# in the order of the tree (runs/rpe_top_hold_1.rst).
+uplevel #0 [list source [file join [file dirname [info script]] .. scripts scan_order.tcl]]
 
 # ----------------------------------------------------------------------------
 # Setup, then hold

@@ -296,6 +296,45 @@ set ::env(CTS_ARGS) "$::env(CTS_ARGS) -balance_levels -clk_nets {[join $tree_net
 utl::info FLW 404 "clock trunk: $::trunk_buffers buffers, [llength $::trunk_taps] taps, [llength $::trunk_slices] slice branches, [llength $tree_nets] nets for the tree builder"
 
 # ============================================================================
+# Sinks that the tree builder left without a clock (called from clock.tcl)
+# ============================================================================
+# The builder can drop a sink of a small tap. In run z it left one of the
+# four narrow entry gates on G0S_G5 with a floating clock pin (CTS-0099 gave
+# 3 sinks for 4), and the 519 registers behind that gate went unclocked and
+# untimed. Such a pin is joined to the net of the nearest sink of its own
+# group, with a warning.
+proc trunk_reconnect { } {
+  foreach group [lsort [array names ::group_sinks]] {
+    set floating {}
+    set clocked {}
+    foreach iterm $::group_sinks($group) {
+      if { [$iterm getNet] == "NULL" } {
+        lappend floating $iterm
+      } else {
+        lappend clocked $iterm
+      }
+    }
+    foreach iterm $floating {
+      if { [llength $clocked] == 0 } {
+        utl::error FLW 415 "every sink of clock tap $group lost its net"
+      }
+      lassign [iterm_center $iterm] x y
+      set best ""
+      foreach other $clocked {
+        lassign [iterm_center $other] other_x other_y
+        set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+        if { $best eq "" || $distance < $best_distance } {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      $iterm connect [$best getNet]
+      utl::warn FLW 416 "clock tree left [[$iterm getInst] getName]/[[$iterm getMTerm] getName] without a net, joined to [[$best getNet] getName]"
+    }
+  }
+}
+
+# ============================================================================
 # Balance after the tree is built (called from clock.tcl)
 # ============================================================================
 # The builder balances each tap's tree alone, so the taps' trees differ in
