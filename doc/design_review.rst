@@ -118,9 +118,10 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
      - Bump map drawn with the floorplan, wide M8 and M9 straps fed under each
        pad, shares of 0.4% and 2.0%.
      - Early IR run on the grid alone (``make ir-early``): on the present
-       grid 1.79% on VDD, 1.72% on VDD_EC and 1.88% on VSS against 2.0%
-       (``runs/rpe_top_ir_1.rst``, estimates at an assumed activity); the
-       grid before it gave 3.02%, 5.18% and 2.44%. Sign-off's IR check on
+       grid and the 40 um spine 1.58% on VDD, 1.74% on VDD_EC and 1.93% on
+       VSS against 2.0% (``runs/rpe_top_route_5.rst``; 1.79%, 1.72% and
+       1.88% on the 30 um spine, ``runs/rpe_top_ir_1.rst``; estimates at an
+       assumed activity); the grid before it gave 3.02%, 5.18% and 2.44%. Sign-off's IR check on
        the routed top of run x, built on the grid before it, misses with
        2.18%, 3.46% and 2.75% (``runs/rpe_top_route_4.rst``, estimate);
        no top has been routed on the present grid.

@@ -211,14 +211,18 @@ and PD_EC on VDD_EC, with the isolation at the parent.
 6.1 Die
 -------
 
-The die is a rectangle near 2:1 of 760 x 363.7 um. The slices stand in two
+The die is a rectangle near 2:1 of 760 x 373.7 um. The slices stand in two
 rows of three. The south row is the north row mirrored about the x axis, so
 every slice's ports face the horizontal spine between the rows. The spine is
-30 um and the two column gaps 18 um wide. The spine was 20 um until the
+40 um and the two column gaps 18 um wide. The spine was 20 um until the
 first global routes of the top: the ingress bus and the egress merge chain
 both cross every column beside the spine, and with the spine's own nets
 they needed about a quarter more horizontal tracks than a 20 um spine and
-the slices' two M6 bands hold (``runs/rpe_top_route_2.rst``). The narrows and packers of a column
+the slices' two M6 bands hold (``runs/rpe_top_route_2.rst``). At 30 um, with
+M2 to M5 derated as far as detailed routing needs, the global route still
+overflowed in the middle column, through which the bus, the chain and the
+middle packers pass, and at 40 um it no longer did
+(``runs/rpe_top_route_5.rst``). The narrows and packers of a column
 use the spine at that column and the column gaps beside it. The west strip,
 28 um, holds ``rpe_ingress`` and ``rpe_cfg`` in its outer 10 um and the first
 column's narrows in the rest, the east strip, about 20 um, the egress output
@@ -323,7 +327,7 @@ strips, the gaps and the south edge from the spine bumps. A VSS strap that
 lies wholly in the west, east or south strip carries VDD instead, since the
 cells there take VSS from the straps that cross the strip.
 
-The array starts at x 33.8 um and y 37.4 um, so that its outer columns stand
+The array starts at x 33.8 um and y 42.4 um, so that its outer columns stand
 over the outer slice edges and its middle row over the spine. Sites alternate
 between a supply and VSS, and a supply site takes VDD on the spine row and
 VDD_EC elsewhere. The map then holds these bumps.
@@ -420,16 +424,21 @@ The grid of 7.1 replaced the one above (``runs/rpe_top_ir_1.rst``). The
 feeder sites and the array's old origin (first column in the west strip, top
 row 40 um below the north slice edge) left the slice corners up to 100 um
 from their rail's bumps, and most of the drop lay along the M8 and M9
-straps. On its floorplan, without ``IR_PLACED``, the run gives these drops
-(estimates). No top has been routed on this grid yet.
+straps. On the floorplan with the 40 um spine, without ``IR_PLACED``, the
+run gives these drops (estimates; ``runs/rpe_top_route_5.rst``). No top has
+been routed on this grid yet.
 
 =======  ======  =========  ======  =======================================
 Level    Net     Share      Limit   Worst point
 =======  ======  =========  ======  =======================================
-top      VDD     1.79%      2.0%    south-east corner of the die
-top      VDD_EC  1.72%      2.0%    ``u_slice3`` by the spine and west strip
-top      VSS     1.88%      2.0%    south strip
+top      VDD     1.58%      2.0%    south-east corner of the die
+top      VDD_EC  1.74%      2.0%    ``u_slice3`` by the south strip and
+                                    west strip
+top      VSS     1.93%      2.0%    south strip
 =======  ======  =========  ======  =======================================
+
+On the 30 um spine the same grid gave 1.79%, 1.72% and 1.88%
+(``runs/rpe_top_ir_1.rst``).
 
 A block's power drawn at its instance is taken by the solver through one
 node joined to the middle of each of its pin straps. The run therefore

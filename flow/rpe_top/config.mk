@@ -53,9 +53,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 # ----------------------------------------------------------------------------
 # Three 225 um columns with 18 um gaps between a 28 um west strip and a
 # 20 um east strip, and two 160 um rows over a 12 um south strip with a
-# 30 um spine between them (setup.tcl gives the reasons).
-export DIE_AREA  = 0 0 760 363.7
-export CORE_AREA = 0.216 0.27 759.78 363.43
+# 40 um spine between them (setup.tcl gives the reasons).
+export DIE_AREA  = 0 0 760 373.7
+export CORE_AREA = 0.216 0.27 759.78 373.43
 
 export FOOTPRINT_TCL         = $(RPE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL    = $(RPE_ROOT)/flow/scripts/scan_swap.tcl

@@ -13,10 +13,13 @@
 # Run x routed them with no derate on M4 and 30% on M2, and detailed routing
 # left two thirds of its 21,131 violations there, in the spine
 # (runs/rpe_top_route_4.rst), so those layers keep room for the router.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.30
-set_global_routing_layer_adjustment M5 0.15
+# With 45%, 30%, 30% and 15% on M2 to M5 and a 30 um spine, the route
+# overflowed 13,142 times, and 6,216 with the values below; a 40 um spine
+# with these values left 1,345 (runs/rpe_top_route_5.rst).
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.00
 
 # Where a macro has obstructions on the layer just below the highest

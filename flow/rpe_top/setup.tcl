@@ -14,14 +14,17 @@ foreach library [glob -directory flow/lib *.tcl] {
 # before any repair, and with the repeaters of the bus hops no placement of
 # it was legal (runs/rpe_top_place_2.rst), so the column gaps are 18 um and
 # the west strip holds the first column's narrows in 18 um beside its 10 um
-# of edge logic. The spine is 30 um: at 20 um the ingress bus and the egress
+# of edge logic. The spine is 40 um. At 20 um the ingress bus and the egress
 # chain, which both cross every column beside it, needed about a quarter
-# more horizontal tracks than the spine and the slices' M6 bands hold, and
-# global routing overflowed there (runs/rpe_top_route_2.rst).
+# more horizontal tracks than the spine and the slices' M6 bands hold
+# (runs/rpe_top_route_2.rst). At 30 um, with M2 to M5 derated as detailed
+# routing needs, the global route still overflowed 6,216 to 13,142 times in
+# the middle column, and at 40 um 1,345 times, none of them there
+# (runs/rpe_top_route_5.rst).
 set west_strip    28.0
 set south_strip   12.0
 set column_gap    18.0
-set spine         30.0
+set spine         40.0
 set macro_grid_x  0.048
 set macro_grid_y  0.064
 
@@ -35,7 +38,7 @@ set macro_grid_y  0.064
 # slice corners there were the farthest from their rail's bumps.
 set bump_pitch    50.0
 set bump_x0       33.8
-set bump_y0       37.4
+set bump_y0       42.4
 set bump_columns  15
 set bump_rows     7
 
