@@ -76,4 +76,14 @@ rpe_top_hold_1 b       rpe_top    clock tree  -69.3    -2,702    -48.2     --   
 rpe_top_hold_1 a+b     rpe_top    clock tree  -68.8    -4,135    -48.6     --           --       --          --
 rpe_top_hold_1 c       rpe_top    clock tree  -90.6    -2,069    -70.3     --           --       --          --
 rpe_top_hold_1 commit  rpe_top    clock tree  -64.6    -556      -25.0     --           --       --          --
+rpe_top_route_5 y      rpe_top    clock tree  -52.3    -103      -66.3     --           --       --          --
+rpe_top_route_5 z      rpe_top    placement   -57.7    -139      --        --           --       --          --
+rpe_top_route_5 z      rpe_top    clock tree  -79.9    -846      -71.2     --           --       --          --
+rpe_top_route_5 z      rpe_top    global rt   --       --        --        13,142       --       --          --
+rpe_top_route_5 aa     rpe_top    placement   -10.6    -82       --        --           --       --          --
+rpe_top_route_5 B      rpe_top    global rt   --       --        --        6,216        --       --          --
+rpe_top_route_5 A,C    rpe_top    clock tree  -47.2    -930      -86.7     --           --       --          --
+rpe_top_route_5 A      rpe_top    global rt   --       --        --        2,106        --       --          --
+rpe_top_route_5 C      rpe_top    global rt   --       --        --        1,345        --       --          --
+rpe_top_route_5 C      rpe_top    det. route  --       --        --        --           43,623   --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

@@ -35,35 +35,45 @@ against 94.1 ps and its utilization 60% against 50%; both stand in
 `signoff/pending`.
 
 The top is placed at full size with its scan chains on channels wider than
-the plan's 12 um (a 30 um spine and 18 um gaps, die 760 x 363.7 um), since
-no placement at 12 um was legal (runs/rpe_top_place_3.rst) and at a 20 um
-spine the ingress bus and the egress chain, which both cross every column
-beside it, needed about a quarter more horizontal tracks than the spine and
-the slices' M6 bands hold (runs/rpe_top_route_2.rst). Its clock tree is the
-plan's: a trunk built by `flow/rpe_top/clock_trunk.tcl` climbs the west gap
-from the clock pin and runs along the spine, and pad buffers balance its 33
-taps and the six slices' clock pins (within 93.4 ps on the routed top).
-Run x of runs/rpe_top_route_4.rst took the globally routed top of run w
-through two rounds of detailed routing (21,131 violations left, most of them
-in the spine), fill and GDS, and gave the top its first whole `signoff run`, which ends `SIGNOFF FAIL`: the
-function, equivalence, power, parasitics and constraint checks pass, and
-size, the RTL comparison, the slice abstract, routing, IR, DRC, LVS, slack,
-clocks, slew and the figure record fail, each with its row in
-`signoff/pending`. Its crossing check failed on two entries, which pass once
-mended, in a run of that check alone. The long configuration and ingress nets that
-no stage repaired on their routed wires, the hold misses that the routed
-tree leaves, the egress registers that the RTL comparison cannot match and
-the routing violations are the next work; a timing ECO on the routed
-database is scripted (`make eco`) but not yet part of the top's flow. The
-top's grid has since been changed to meet its 2.0% drop share on the grid
-alone (runs/rpe_top_ir_1.rst); no top has been routed on it yet. The top is
-not signed off.
+the plan's 12 um (a 40 um spine and 18 um gaps, die 760 x 373.7 um), since
+no placement at 12 um was legal (runs/rpe_top_place_3.rst), and the
+ingress bus, the egress chain and the middle packers, which cross the
+middle column beside the spine, overflowed the global route on a 30 um
+spine once M2 to M5 were derated as detailed routing needs (13,142
+overflows; 1,345 at 40 um, at the west strip and the mouth of gap 0;
+runs/rpe_top_route_5.rst). One detailed-route round on the 40 um spine left
+43,623 violations, against 70,247 in run w's first round, most of them in
+the spine, the west strip and the narrows of the column gaps. Placed, on ideal clocks at the slow corner, the
+top reads -32.2 ps on the 40 um spine (trial C) and -10.6 ps on the 30 um
+spine (run aa). Its clock tree is the plan's: a trunk built
+by `flow/rpe_top/clock_trunk.tcl` climbs the west gap from the clock pin
+and runs along the spine, pad buffers balance its taps and the six slices'
+clock pins, and the scan chains are stitched again along the built tree,
+which cut the hold buffers on run z's placement from 20,694 to 7,947
+(runs/rpe_top_hold_1.rst).
 
-The RTL is not frozen. The top's sign-off still calls for changes whose
-extent is not known (the registers that the RTL comparison cannot match,
-and the spine's crowding), and its floorplan outline may change with them.
-`make signoff` has not yet run from a clean checkout; its steps were run one
-at a time as the records say.
+Run x of runs/rpe_top_route_4.rst is still the only routed top: two rounds
+of detailed routing (21,131 violations left, most of them in the spine),
+fill, GDS and a whole `signoff run`, which ends `SIGNOFF FAIL`. Its
+function, equivalence, power, parasitics and constraint checks pass; size,
+the RTL comparison, the slice abstract, routing, IR, DRC, LVS, slack,
+clocks, slew and the figure record fail, each with its row in
+`signoff/pending`. Since then the RTL comparison passes on a new synthesis
+(runs/rpe_top_rtl_1.rst), the slice abstract and the new grid are in the
+build, and the flow's SDC holds every pin to the 320 ps slew limit, so
+that placement repeats the long configuration nets. The routing of the new
+floorplan, the tree's gate taps and the input ports' hold, and a timing
+ECO on the routed database (scripted as `make eco`, not yet part of the
+top's flow) are the next work. The top is not signed off.
+
+RTL freeze is declared with this landing: the RTL in `rtl/` as of the
+commit that declares it, with the top's die of 760 x 373.7 um and core of
+(0.216, 0.27) to (759.78, 373.43) um, and the slice's die of 225.18 x
+160.38 um and core of (1.08, 1.08) to (224.10, 159.30) um. Later RTL
+changes need a reason from a report, a review or a failing test. The last change before it, the clock-gate enable
+of the egress skid register, came from the placed timing of run y
+(runs/rpe_top_route_5.rst). `make signoff` has not yet run from a clean
+checkout; its steps were run one at a time as the records say.
 
 The table gives each target against the measured result and the run that gave
 it. Slack figures rest on the typical-only SRAM view and are estimates.
@@ -82,15 +92,15 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | slice setup and hold, every mode and corner | 0 ps or better | +22.8 ps setup (func, SS), +5.7 ps hold (FF) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | slice DRC, LVS, routing, electrical | clean | pass | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | slice IR drop | 0.4% | 0.395% (estimate, typical SRAM power) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
-| top early IR, grid alone | 2.0% | 1.79% VDD, 1.72% VDD_EC, 1.88% VSS on the present grid's floorplan (estimate); 3.02%, 5.18%, 2.44% on the grid of runs v to x | `make ir-early`, `runs/rpe_top_ir_1.rst` |
+| top early IR, grid alone | 2.0% | 1.58% VDD, 1.74% VDD_EC, 1.93% VSS on the 40 um spine (estimate); 1.79%, 1.72%, 1.88% on the 30 um spine; 3.02%, 5.18%, 2.44% on the grid of runs v to x | `make ir-early`, `runs/rpe_top_route_5.rst`, `runs/rpe_top_ir_1.rst` |
 | top IR drop, sign-off | 2.0% | 2.18% VDD, 3.46% VDD_EC, 2.75% VSS on the routed top of run x, grid before `runs/rpe_top_ir_1.rst` (open, estimate) | `runs/rpe_top_route_4.rst`, run x (sign-off) |
 | slice gate simulation | every run | 22 of 22 | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | four-state acceptance and control runs | pass | pass (RTL and synthesized netlists) | `make fourstate`, doc/test.rst 7 |
 | scan shift through every chain | pass | pass: slice 3 chains of 2,522 (final netlist of run w), top 32 chains (finished top of run x with the final slice) | `make scan-shift`, doc/test.rst, `runs/rpe_top_route_4.rst` |
-| top placed WNS, SS, OCV | -47 ps or better | -53.7 ps on ideal clocks, M5 wire estimate (run u); -52.5 ps (run v) and -57.0 ps (run w) after the clock tree (open) | `runs/rpe_top_route_1.rst`, `runs/rpe_top_route_2.rst`, `runs/rpe_top_route_3.rst` |
+| top placed WNS, SS, OCV | -47 ps or better | -32.2 ps (TNS -37.5 ps) on the 40 um spine (trial C) and -10.6 ps (TNS -81.5 ps) on the 30 um spine (run aa), on ideal clocks with the M5 wire estimate; -57.7 ps in run z, on the scan_in[21] wire that only shift uses, whose setup the flow SDC now leaves out | `runs/rpe_top_route_5.rst`, trial C and run aa (placement) |
 | top clock tree | balanced trunk from the south pin | 6 slice pins within 93.4 ps, insertion 0.63 to 1.16 ns and skew 537.1 ps at the flip-flops on the routed top (open against 470.5 ps and 94.1 ps) | `runs/rpe_top_route_4.rst`, run x |
-| top global route | no overflow | 769 overflows on M2 to M7 (run w; 576 in run v) (open) | `runs/rpe_top_route_3.rst`, run w |
-| top detailed route | no violation | 21,131 violations after two rounds (70,247 after the first) (open) | `runs/rpe_top_route_4.rst`, run x |
+| top global route | no overflow | 1,345 overflows on the 40 um spine with M2 to M5 derated (trial C); 13,142 on the 30 um spine (run z); 769 in run w with M4 to M7 taken as free (open) | `runs/rpe_top_route_5.rst` |
+| top detailed route | no violation | 21,131 violations after two rounds on the 30 um spine (run x); 43,623 after the first round on the 40 um spine (trial C; 70,247 in run w) (open) | `runs/rpe_top_route_4.rst`, `runs/rpe_top_route_5.rst` |
 | top setup and hold, every mode and corner | 0 ps or better | setup -776.6 ps at SS (573 endpoints), hold -124.9 ps at FF (3,118 endpoints) (open) | `runs/rpe_top_route_4.rst`, run x (sign-off) |
 | flat timing across the hierarchy | 0 ps or better | setup -1,342.9 ps, hold -97.9 ps at the slow corner; -836.9 ps and -124.9 ps at the fast (open) | `make flat-sta`, `runs/rpe_top_route_4.rst`, run x |
 | slice utilization | 50% | 60.3% (open) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
@@ -98,21 +108,23 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | slice cells at synthesis | 52,000 planned | 44,922 | `runs/rpe_slice_final_3.rst` |
 | top cells at synthesis | 32,000 planned | 72,178 at the first synthesis, 66,945 at runs u and w (open) | `runs/rpe_top_place_1.rst`, `runs/rpe_top_route_3.rst` |
 | scan chains | 3 per slice, 14 top | 2,522 each (slice, final); 2,102 to 2,103 (top, run w) | floorplan check, `runs/rpe_top_route_3.rst` |
-| channels | 12 um at most | spine 29.96 um, gaps 17.99 um (open) | `runs/rpe_top_place_3.rst`, `runs/rpe_top_route_2.rst` |
+| channels | 12 um at most | spine 39.94 um, gaps 17.99 um (open) | `runs/rpe_top_place_3.rst`, `runs/rpe_top_route_5.rst` |
 | mutants, slice | 85% and 70% | 30 of 30, 19 of 20 | `signoff run --only mutants` |
 | mutants, top | 85% and 70% | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 
 Closed: the specification and review table, the full RTL with both benches,
 coverage and mutants in CI, constraints for every mode, the slice through
-GDS with `SIGNOFF PASS`, the top's scan swap and stitch, its clock tree,
-a routed top with its GDS and a whole sign-off run, the top's grid within
-its drop share on the grid alone, and the project's own checks (scan shift,
-four-state runs, targets, flat timing, early IR, UPF). Open: the slice's
-utilization and clock skew in the project's target check, and at the top
-the channel width, cell count, insertion delay and skew, setup, hold and
-slew, the routing violations, the RTL comparison, the RTL freeze and the
-ECO stage. Each open item
-stands in `signoff/pending` with its figure.
+GDS with `SIGNOFF PASS`, the top's placement within the placed slack
+target, its scan swap, stitch and order along the tree, its clock tree, a
+routed top with its GDS and a whole sign-off run, the top's grid within
+its drop share on the grid alone, the project's own checks (scan shift,
+four-state runs, targets, flat timing, early IR, UPF), and the RTL freeze.
+Open: the slice's utilization and clock skew in the project's target
+check, and at the top the channel width, cell count, insertion delay and
+skew, setup, hold and slew, the routing of the 40 um spine, a whole
+sign-off of a top built from the present RTL and flow, the ECO stage and
+`make signoff` from a clean checkout. Each open item stands in
+`signoff/pending` with its figure.
 
 `runs/signoff.csv` holds the slice's main figures as written by
 `signoff run --record` on the slice of `runs/rpe_slice_final_3.rst` (run w).
