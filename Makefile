@@ -64,6 +64,7 @@ stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow
                            flow/$(1)/clock_trunk.tcl flow/$(1)/route.tcl flow/$(1)/route_done.tcl \
                            flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl \
                            flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl flow/$(1)/route_more.tcl \
+                           flow/$(1)/route_start.tcl flow/$(1)/route_resume.tcl \
                            flow/scripts/scan_order.tcl
 stage_files_floorplan    = $(filter-out $(call stage_files_late,$(1)) $(call stage_files_synth,$(1)),$(call stage_files_scripts,$(1)))
 
@@ -288,7 +289,7 @@ top-global-route: top-cts
 	$(STAGE) $(TOP_WORK) global_route --files flow/rpe_top/route.tcl flow/rpe_top/route_done.tcl -- $(TOP_ORFS) do-5_1_grt
 
 top-route: top-global-route
-	$(STAGE) $(TOP_WORK) route --files flow/rpe_top/route_more.tcl -- $(TOP_ORFS) $(DO_ROUTE)
+	$(STAGE) $(TOP_WORK) route --files flow/rpe_top/route_start.tcl flow/rpe_top/route_more.tcl -- $(TOP_ORFS) $(DO_ROUTE)
 
 # The GDS takes in the slice's own, so that the top's stream holds the whole
 # layout that sign-off reads.

@@ -71,8 +71,14 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ----------------------------------------------------------------------------
 # The packers and merge stage of a column gather at the slices' drain pins,
-# and at 0.60 the clock tree's buffers found no site there (run r).
-export PLACE_DENSITY = 0.50
+# and at 0.60 the clock tree's buffers found no site there (run r). At 0.50
+# the spines' east halves, the west strip and the gaps reached 60% to 88% of
+# cell area in 10 um squares after the tree (trial C), where most of the
+# first detailed-route round's markers stood, while the spines' west halves
+# stayed empty. At 0.40 the placer spreads the spine and the west strip, and
+# raises the target itself for the fenced narrows, which need 0.51
+# (GPL-0302); 0.35 cost 40 ps of placed slack (runs/rpe_top_route_6.rst).
+export PLACE_DENSITY = 0.40
 
 # Routability inflation is kept off. Over the slices only M6 and M7 are open,
 # so the congestion estimate is high everywhere, and inflating cells inside
@@ -137,22 +143,23 @@ export SKIP_ANTENNA_REPAIR = 1
 # M7 as taken (runs/rpe_top_route_2.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The first detailed route of the top is held to two rounds. The setting
-# counts the rounds after round 0: at 1 the router went on to a second round
-# once its first had ended. Round 0 alone took 77 minutes on 12 threads and
-# left 70,247 violations (run w of runs/rpe_top_route_3.rst), and on the
-# slice the second round took longer than the first. Antenna repair after it
-# is skipped, since without a diode cell each round of it is only another
+# The detailed route runs its full schedule of rounds in one call. A round
+# on the top takes about an hour at first (run w of runs/rpe_top_route_3.rst:
+# 77 minutes for round 0 on 12 threads), so route_start.tcl has the router
+# write a snapshot after each round, and route_resume.tcl goes on from the
+# newest snapshot when a session ended the call. Antenna repair after it is
+# skipped, since without a diode cell each round of it is only another
 # detailed route; the antennas are checked and reported.
-export DETAILED_ROUTE_END_ITERATION = 1
+export PRE_DETAIL_ROUTE_TCL          = $(RPE_FLOW)/route_start.tcl
+export DETAILED_ROUTE_END_ITERATION ?= 64
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 
-# route_more.tcl then writes the routed database as a checkpoint and calls
-# the router again on it, up to ROUTE_MORE_CALLS times, while violations
-# remain. A session that must stop sets ROUTE_DEADLINE on make's command
-# line, and the checkpoint lets a later one go on from it.
+# route_more.tcl then writes the routed database as a checkpoint and can
+# call the router again on it, up to ROUTE_MORE_CALLS times, while
+# violations remain. A further call treats the wires as an initial route.
+# With the full schedule in the first call, none is made by default.
 export POST_DETAIL_ROUTE_TCL = $(RPE_FLOW)/route_more.tcl
-export ROUTE_MORE_CALLS     ?= 4
+export ROUTE_MORE_CALLS     ?= 0
 export ROUTE_MORE_END_ITER  ?= 6
 export ROUTE_DEADLINE       ?=
 
