@@ -291,6 +291,15 @@ top-global-route: top-cts
 top-route: top-global-route
 	$(STAGE) $(TOP_WORK) route --files flow/rpe_top/route_start.tcl flow/rpe_top/route_more.tcl -- $(TOP_ORFS) $(DO_ROUTE)
 
+# When a session ended the route stage's call, top-route-resume goes on from
+# the router's newest snapshot (flow/rpe_top/route_start.tcl), runs the fill
+# step, and stamps the stage with the inputs as they are.
+.PHONY: top-route-resume
+top-route-resume:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/rpe_top/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	python3 flow/scripts/stage.py --adopt $(TOP_WORK) route --files flow/rpe_top/route_start.tcl flow/rpe_top/route_more.tcl -- true
+
 # The GDS takes in the slice's own, so that the top's stream holds the whole
 # layout that sign-off reads.
 TOP_SLICE_GDS = build/rpe_slice/results/6_final.gds
