@@ -86,4 +86,10 @@ rpe_top_route_5 A,C    rpe_top    clock tree  -47.2    -930      -86.7     --   
 rpe_top_route_5 A      rpe_top    global rt   --       --        --        2,106        --       --          --
 rpe_top_route_5 C      rpe_top    global rt   --       --        --        1,345        --       --          --
 rpe_top_route_5 C      rpe_top    det. route  --       --        --        --           43,623   --          --
+rpe_top_route_6 D1     rpe_top    placement   -30.4    -354      --        --           --       --          --
+rpe_top_route_6 D2     rpe_top    placement   -71.2    -1320     --        --           --       --          --
+rpe_top_route_6 ab     rpe_top    clock tree  -47.2    -783      -31.8     --           --       --          --
+rpe_top_route_6 ab     rpe_top    global rt   --       --        --        2,155        --       --          --
+rpe_top_route_6 ac     rpe_top    clock tree  -84.1    -1115     +5.5      --           --       --          --
+rpe_top_route_6 ac     rpe_top    global rt   --       --        --        2,150        --       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======
