@@ -88,8 +88,8 @@ along the tree) from placement through global routing, 6 threads.
 Run ac is the committed flow with the density of 0.40, from floorplan on,
 8 threads to global routing.
 
-Tree stage. The tree stage inserted 600 hold buffers in its last pass and
-ended with hold met:
+Tree stage. The database after it holds 3,783 clock cells, 5,313 hold
+buffers and 8,426 repair buffers, and hold is met at the stage's estimate:
 
 ==============================  ============  ============
 Figure                          Run ab        Run ac
@@ -98,6 +98,7 @@ setup WNS                       -47.19 ps     -84.06 ps
 setup TNS                       -0.78 ns      -1.11 ns
 hold endpoints before repair    2,672         4,220
 hold WNS after repair           -31.82 ps     +5.47 ps
+hold buffers                    3,656         5,313
 global-route overflow           2,155         2,150
 ==============================  ============  ============
 
@@ -174,5 +175,148 @@ the hold repair a delay cell, would empty the mouth; neither is in run ac.
 7. Run ac: detailed route
 =========================
 
-The route stage runs the router's whole schedule in one call on 14 threads
-and writes a snapshot after each round (``flow/rpe_top/route_start.tcl``).
+The route stage now runs the router's whole schedule in one call and has
+it write a snapshot of the database after each round
+(``flow/rpe_top/route_start.tcl``: ``set_debug_level DRT snapshot 1`` and
+``detailed_route_debug -snapshot_dir``); ``make top-route-resume`` goes on
+from the newest one (``flow/rpe_top/route_resume.tcl``). The router takes a
+snapshot's wires as an initial route and rips them up only incrementally in
+its first three rounds. The snapshot of round 0 was read back: all 93,923
+signal nets carry wires.
+
+Run ac's route ran on 14 threads from 17:27 to 20:45 UTC, at 28.9 GB of
+peak memory, and was stopped after round 7 to free the machine for trial F
+(section 9); its snapshots of rounds 0 to 7 are kept in the build folder.
+
+=================  ===========  ==========
+Round              Violations   Time
+=================  ===========  ==========
+pin access         --           7.7 min
+0                  50,065       55.4 min
+1                  8,296        60.9 min
+2                  6,775        22.9 min
+3                  2,760        16.4 min
+4                  2,392        8.0 min
+5                  2,260        6.3 min
+6                  2,140        8.5 min
+7                  2,107        about 9 min
+=================  ===========  ==========
+
+Round 1 left 8,296 against run x's 21,131 on the 30 um spine. The count
+then flattened. The router's report after round 5, counted in boxes of
+40 x 40 um, puts 1,737 of its 2,260 markers at the west mouth (x 0 to 40 um,
+y 160 to 240 um), 305 in gaps 0 and 1 at y 80 to 120 um and 201 in them at
+y 240 to 320 um, in the narrows next to the relays; the spines are clean. The nets named most are the relays' ``bus_data`` (691),
+the slices' obstructions at the gaps (466), and the ingress and
+configuration nets at the west edge::
+
+    [INFO DRT-0199]   Number of violations = 2140.
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0     53      0     33      0     10      0     95      0
+    EOL                 11      0     31      0     13      0     24      0     16      0     17
+    Metal Spacing       13      0     59      0     18      0     36      0     17      0     37
+    Recheck              1      0      1      0      0      0      0      0      0      0      0
+    Short              138     13    264      5    133      2    124      1    242     11    188
+    eolKeepOut          45      0    118      0    111      0     81      0    113      0     66
+
+These are the places where the global route overflowed (section 5). The
+west mouth holds the relays of column 0, the ingress registers, the
+configuration unit that the floorplan fences into the 10 um west strip,
+and the 2,710 hold buffers of section 6, so more rounds alone are not
+expected to clear it.
+
+8. Trial E: narrows over the whole slice height
+===============================================
+
+Trial E gave each narrow region the relay box beside it (relays merged
+into the narrows, which then span the slice's height at 40 to 45% of
+their boxes against 49%), and widened the west strip to 12 um. It ran on
+one thread beside run ac's route. Its tree stage read -56.1 ps (TNS
+-0.73 ns) and hold -7.5 ps, with 5,803 hold buffers, but its global route
+overflowed 31,409 times (10,059 level), across the slices of columns 0
+and 1 at y 300 to 360 um and at the west mouth, where 2,969 hold buffers
+still stood. The relays belong at the spine's ends; trial E is not taken.
+
+9. Trial F: the configuration unit in the spine
+===============================================
+
+Trial F moves the configuration unit out of the west strip: the 1,939 of
+its cells that no column takes join the region of spine 0, whose west
+half was empty (``FLW-0025``), and the rest of the committed flow is
+unchanged. It runs from floorplan to global route on 10 threads.
+
+10. Run ac, round 4: finished and partly signed off
+===================================================
+
+To see timing, slew, power and drop on a routed top of the present flow,
+the snapshot of round 4 (2,392 violations) was taken through the route
+stage's fill step, the finish stage (fill, final report with extraction)
+and the GDS merge with the slice's GDS, in a build folder of its own and
+beside the route, on two threads. The final report's routing view is
+``runs/rpe_top_route_ac.png``: the spine's three columns (cyan), the
+slices' M6 bands (pink), and the gaps and strips.
+
+``signoff run signoff/rpe_top.toml --only logic,layout,timing -j 3`` on
+it (no sign-off, since it leaves out the function and deck checks) gave,
+for the checks that had ended at this record's landing:
+
+=============  ======  =================================================================
+Check          Result  Figure or first failing item
+=============  ======  =================================================================
+size           open    64,504 cells against 48,000 (``size/rpe_top/cells``)
+structure      pass
+placement      pass
+crossings      pass    11 of 11
+equiv          pass
+grid           pass    9 of 9
+macros         pass    only the pending row ``rpe_top:macros`` fails; it is removed
+rtl            pass    only the pending row ``rpe_top:rtl`` fails; it is removed;
+                       2 of 90,811 compare points rest on 20,000 random cycles
+power          pass
+parasitics     pass
+corners        pass
+electrical     open    4,470 pins over the 320 ps slew limit at SS (1,187 at FF), the
+                       worst 2.79 ns at ``u_cfg`` inputs; 5 pins over their load limit
+slack          open    setup -542.4 ps at SS in func (``scan_in[21]`` to a packer's SI,
+                       603 endpoints, TNS -47.5 ns), -289.6 ps on ``u_cfg/clamp_column``,
+                       -260.5 ps from ``u_reset_sync/q`` to ``chain_rst_n[2]``; hold
+                       -27.3 ps at FF on 224 endpoints (``u_narrow1/count`` to
+                       ``u_cfg/empty_q``), -22.4 ps at SS on 2 scan links
+=============  ======  =================================================================
+
+The ``ir``, ``routing``, ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` checks had not ended when the record was written, and the
+function and deck checks (``bench`` to ``gatesim``, ``drc``, ``lvs``) were
+not run on this database. Slack rests on the typical-only SRAM view inside
+the slice views and is an estimate.
+
+Three causes stand out. Sign-off times ``scan_in`` setup in the functional
+modes, which the flow's SDC leaves out (``constraints/rpe_top/flow.sdc``),
+so no stage repeated the 300 um scan-input wires; the configuration unit
+and the reset copies sit at the west edge and drive registers across the
+die on unrepaired routed nets (the top skips the repair at global route);
+and the slew misses are the same nets. Trial F (section 9) moves the
+configuration unit into spine 0; the scan-input wires and the reset
+copies want repair on their routed wires, by the ECO stage.
+
+11. Next
+========
+
+- Take trial F's placement, if its global route clears the west mouth,
+  or clear the mouth otherwise: the hold buffers on the ingress inputs
+  (section 6) are the largest share of its cells.
+- Run the detailed route in one call with snapshots, to the end
+  (``make top-route``, and ``make top-route-resume`` after a stop). Run
+  ac's snapshots of rounds 0 to 7 are kept in its build folder.
+- Repair timing and slew on the routed wires by the ECO stage, with the
+  scan inputs timed as sign-off times them.
+- A whole sign-off of the routed top.
+
+12. Not run
+===========
+
+No top of this record was routed to zero violations, filled from a
+completed route, or given a whole sign-off; the sign-off rows of run x in
+``signoff/pending`` stand where this record gives no newer figure. Trial F
+had not ended its global route when the record was written. The DRC and
+LVS decks did not run on the round-4 database.

@@ -41,9 +41,14 @@ ingress bus, the egress chain and the middle packers, which cross the
 middle column beside the spine, overflowed the global route on a 30 um
 spine once M2 to M5 were derated as detailed routing needs (13,142
 overflows; 1,345 at 40 um, at the west strip and the mouth of gap 0;
-runs/rpe_top_route_5.rst). One detailed-route round on the 40 um spine left
-43,623 violations, against 70,247 in run w's first round, most of them in
-the spine, the west strip and the narrows of the column gaps. Placed, on ideal clocks at the slow corner, the
+runs/rpe_top_route_5.rst). At a placement density of 0.40 the spines and
+the west strip spread out (run ac, runs/rpe_top_route_6.rst), and its
+detailed route, one call with a snapshot after each round, fell from
+50,065 violations after round 0 to 8,296 after round 1 (run x: 21,131)
+and 2,107 after round 7, when it was stopped; most of the rest stand at
+the west mouth of the spine, where the ingress registers, the
+configuration unit, the relays of column 0 and 2,710 hold buffers on the
+ingress inputs crowd together. Placed, on ideal clocks at the slow corner, the
 top reads -32.2 ps on the 40 um spine (trial C) and -10.6 ps on the 30 um
 spine (run aa). Its clock tree is the plan's: a trunk built
 by `flow/rpe_top/clock_trunk.tcl` climbs the west gap from the clock pin
@@ -52,22 +57,21 @@ clock pins, and the scan chains are stitched again along the built tree,
 which cut the hold buffers on run z's placement from 20,694 to 7,947
 (runs/rpe_top_hold_1.rst).
 
-Run x of runs/rpe_top_route_4.rst is still the only routed top: two rounds
-of detailed routing (21,131 violations left, most of them in the spine),
-fill, GDS and a whole `signoff run`, which ends `SIGNOFF FAIL`. Its
-function, equivalence, power, parasitics and constraint checks pass; size,
-the RTL comparison, the slice abstract, routing, IR, DRC, LVS, slack,
-clocks, slew and the figure record fail, each with its row in
-`signoff/pending`. Since then the RTL comparison passes on a new synthesis
-(runs/rpe_top_rtl_1.rst), the slice abstract and the new grid are in the
-build, and the flow's SDC holds every pin to the 320 ps slew limit, so
-that placement repeats the long configuration nets. The routing of the new
-floorplan, the tree's gate taps and the input ports' hold, and a timing
-ECO on the routed database (scripted as `make eco`, not yet part of the
-top's flow) are the next work. The top is not signed off.
+Run x of runs/rpe_top_route_4.rst is the only top with a whole `signoff
+run` (`SIGNOFF FAIL`, each miss with its row in `signoff/pending`). Run
+ac's round-4 snapshot was filled, finished to GDS and checked with
+`signoff run --only logic,layout,timing`: the RTL comparison, the slice
+abstract, equivalence, structure, crossings, placement, grid, power,
+parasitics and corners pass; size, slew (4,470 pins at SS, the worst on
+unrepaired configuration nets) and slack (setup -542.4 ps on a scan-input
+wire that sign-off times in the functional modes, hold -27.3 ps) are open
+(runs/rpe_top_route_6.rst). Clearing the west mouth, a complete detailed
+route, and a timing ECO on the routed database (scripted as `make eco`,
+not yet part of the top's flow) are the next work. The top is not signed
+off.
 
-RTL freeze is declared with this landing: the RTL in `rtl/` as of the
-commit that declares it, with the top's die of 760 x 373.7 um and core of
+RTL freeze was declared in commit 745ce4e: the RTL in `rtl/` as of that
+commit, with the top's die of 760 x 373.7 um and core of
 (0.216, 0.27) to (759.78, 373.43) um, and the slice's die of 225.18 x
 160.38 um and core of (1.08, 1.08) to (224.10, 159.30) um. Later RTL
 changes need a reason from a report, a review or a failing test. The last change before it, the clock-gate enable
@@ -99,9 +103,9 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | scan shift through every chain | pass | pass: slice 3 chains of 2,522 (final netlist of run w), top 32 chains (finished top of run x with the final slice) | `make scan-shift`, doc/test.rst, `runs/rpe_top_route_4.rst` |
 | top placed WNS, SS, OCV | -47 ps or better | -32.2 ps (TNS -37.5 ps) on the 40 um spine (trial C) and -10.6 ps (TNS -81.5 ps) on the 30 um spine (run aa), on ideal clocks with the M5 wire estimate; -57.7 ps in run z, on the scan_in[21] wire that only shift uses, whose setup the flow SDC now leaves out | `runs/rpe_top_route_5.rst`, trial C and run aa (placement) |
 | top clock tree | balanced trunk from the south pin | 6 slice pins within 93.4 ps, insertion 0.63 to 1.16 ns and skew 537.1 ps at the flip-flops on the routed top (open against 470.5 ps and 94.1 ps) | `runs/rpe_top_route_4.rst`, run x |
-| top global route | no overflow | 1,345 overflows on the 40 um spine with M2 to M5 derated (trial C); 13,142 on the 30 um spine (run z); 769 in run w with M4 to M7 taken as free (open) | `runs/rpe_top_route_5.rst` |
-| top detailed route | no violation | 21,131 violations after two rounds on the 30 um spine (run x); 43,623 after the first round on the 40 um spine (trial C; 70,247 in run w) (open) | `runs/rpe_top_route_4.rst`, `runs/rpe_top_route_5.rst` |
-| top setup and hold, every mode and corner | 0 ps or better | setup -776.6 ps at SS (573 endpoints), hold -124.9 ps at FF (3,118 endpoints) (open) | `runs/rpe_top_route_4.rst`, run x (sign-off) |
+| top global route | no overflow | 2,150 overflows at a placement density of 0.40 (run ac), 949 of them upright at the spine's west mouth; 1,345 at 0.50 (trial C); 13,142 on the 30 um spine (run z) (open) | `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_5.rst` |
+| top detailed route | no violation | 2,107 violations after round 7 of run ac (8,296 after round 1; stopped), 1,737 of round 5's 2,260 at the west mouth; 21,131 after two rounds on the 30 um spine (run x) (open) | `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
+| top setup and hold, every mode and corner | 0 ps or better | setup -542.4 ps at SS (603 endpoints in func), hold -27.3 ps at FF (224 endpoints) on run ac's round-4 snapshot, finished (`--only` run); -776.6 ps and -124.9 ps in run x's whole sign-off (open) | `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
 | flat timing across the hierarchy | 0 ps or better | setup -1,342.9 ps, hold -97.9 ps at the slow corner; -836.9 ps and -124.9 ps at the fast (open) | `make flat-sta`, `runs/rpe_top_route_4.rst`, run x |
 | slice utilization | 50% | 60.3% (open) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | SLVT share | 25% at most | 6.0% (slice, final); 0% (top, run w) | `make check-targets`, runs w |
@@ -121,7 +125,8 @@ its drop share on the grid alone, the project's own checks (scan shift,
 four-state runs, targets, flat timing, early IR, UPF), and the RTL freeze.
 Open: the slice's utilization and clock skew in the project's target
 check, and at the top the channel width, cell count, insertion delay and
-skew, setup, hold and slew, the routing of the 40 um spine, a whole
+skew, setup, hold and slew, the west mouth of the spine and a complete
+detailed route, a whole
 sign-off of a top built from the present RTL and flow, the ECO stage and
 `make signoff` from a clean checkout. Each open item stands in
 `signoff/pending` with its figure.
