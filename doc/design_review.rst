@@ -124,7 +124,9 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
        assumed activity); the grid before it gave 3.02%, 5.18% and 2.44%. Sign-off's IR check on
        the routed top of run x, built on the grid before it, misses with
        2.18%, 3.46% and 2.75% (``runs/rpe_top_route_4.rst``, estimate);
-       no top has been routed on the present grid.
+       on the present grid, run ac's routed round-4 snapshot reads 2.27%
+       on VDD and 1.97% on VSS, and no slice current reached VDD_EC in that
+       run (``runs/rpe_top_route_6.rst``, estimate, a run of some checks).
    * - R13
      - The clamp enable's paths were timed in no mode.
      - M

@@ -224,8 +224,11 @@ overflowed in the middle column, through which the bus, the chain and the
 middle packers pass, and at 40 um it no longer did
 (``runs/rpe_top_route_5.rst``). The narrows and packers of a column
 use the spine at that column and the column gaps beside it. The west strip,
-28 um, holds ``rpe_ingress`` and ``rpe_cfg`` in its outer 10 um and the first
-column's narrows in the rest, the east strip, about 20 um, the egress output
+28 um, holds ``rpe_ingress`` in its outer 10 um and the first column's
+narrows in the rest; ``rpe_cfg`` stands at the west end of the spine of
+column 0, since in the west strip it crowded the spine's mouth, where the
+detailed route kept most of its last violations
+(``runs/rpe_top_route_6.rst``); the east strip, about 20 um, the egress output
 and skid registers, and the south strip, 12 um, the TAP and the reset
 synchronizer. Each copy of the reset distribution register stands in the
 region of the block that it clears, and the copy for the egress output in
@@ -425,8 +428,10 @@ feeder sites and the array's old origin (first column in the west strip, top
 row 40 um below the north slice edge) left the slice corners up to 100 um
 from their rail's bumps, and most of the drop lay along the M8 and M9
 straps. On the floorplan with the 40 um spine, without ``IR_PLACED``, the
-run gives these drops (estimates; ``runs/rpe_top_route_5.rst``). No top has
-been routed on this grid yet.
+run gives these drops (estimates; ``runs/rpe_top_route_5.rst``). The first
+top routed on this grid, run ac's round-4 snapshot, read 2.27% on VDD and
+1.97% on VSS in sign-off's IR check (``runs/rpe_top_route_6.rst``,
+estimates; VDD_EC carried no slice current in that run).
 
 =======  ======  =========  ======  =======================================
 Level    Net     Share      Limit   Worst point

@@ -243,7 +243,29 @@ still stood. The relays belong at the spine's ends; trial E is not taken.
 Trial F moves the configuration unit out of the west strip: the 1,939 of
 its cells that no column takes join the region of spine 0, whose west
 half was empty (``FLW-0025``), and the rest of the committed flow is
-unchanged. It runs from floorplan to global route on 10 threads.
+unchanged. It ran from floorplan to global route on 10 threads.
+
+=================================  ==========  ==========
+Figure                             Run ac      Trial F
+=================================  ==========  ==========
+tree stage setup WNS               -84.06 ps   -85.72 ps
+tree stage setup TNS               -1.11 ns    -1.09 ns
+tree stage hold WNS                +5.47 ps    -3.66 ps
+hold buffers                       5,313       5,611
+global-route overflow              2,150       1,470
+west mouth, upright / level        976 / 194   84 / 34
+gap 0 beside the spine, upright    322         348
+=================================  ==========  ==========
+
+(The west mouth is the 40 um boxes at x 0 to 40 um, y 160 to 240 um.) With
+the configuration unit at the west end of spine 0 (764 of its cells at
+x 28 to 40 um), the mouth's overflow falls from 1,170 to 118, though its
+3,042 hold buffers still stand there. The rest lies in gap 0 beside the
+spine, at the gaps' south relays, and in one level row over column 1's
+north slices (y 280 to 300 um, about 70 a box). The change is committed
+(``flow/rpe_top/floorplan.tcl``, ``FLW-0025``); trial F's build, from
+floorplan to global route, matches the committed flow and can go into
+detailed routing as it is.
 
 10. Run ac, round 4: finished and partly signed off
 ===================================================
@@ -284,7 +306,12 @@ slack          open    setup -542.4 ps at SS in func (``scan_in[21]`` to a packe
                        ``u_cfg/empty_q``), -22.4 ps at SS on 2 scan links
 =============  ======  =================================================================
 
-The ``ir``, ``routing``, ``clocks``, ``sdc``, ``constrained`` and
+``ir`` then read VDD 2.27% against 2.0%, worst at a wire repeater at the
+spine's west mouth (26.3, 214.9 um), and VSS 1.97%. VDD_EC read 0.00%: no
+slice current reached that rail in the run, which was not traced, so the
+grid-alone estimate of 1.74% stands for it.
+
+The ``routing``, ``clocks``, ``sdc``, ``constrained`` and
 ``exceptions`` checks had not ended when the record was written, and the
 function and deck checks (``bench`` to ``gatesim``, ``drc``, ``lvs``) were
 not run on this database. Slack rests on the typical-only SRAM view inside
@@ -302,9 +329,9 @@ copies want repair on their routed wires, by the ECO stage.
 11. Next
 ========
 
-- Take trial F's placement, if its global route clears the west mouth,
-  or clear the mouth otherwise: the hold buffers on the ingress inputs
-  (section 6) are the largest share of its cells.
+- Route trial F's global route (section 9), whose west mouth overflows
+  118 times against 1,170; the hold buffers on the ingress inputs
+  (section 6) remain the largest share of the mouth's cells.
 - Run the detailed route in one call with snapshots, to the end
   (``make top-route``, and ``make top-route-resume`` after a stop). Run
   ac's snapshots of rounds 0 to 7 are kept in its build folder.
@@ -317,6 +344,6 @@ copies want repair on their routed wires, by the ECO stage.
 
 No top of this record was routed to zero violations, filled from a
 completed route, or given a whole sign-off; the sign-off rows of run x in
-``signoff/pending`` stand where this record gives no newer figure. Trial F
-had not ended its global route when the record was written. The DRC and
+``signoff/pending`` stand where this record gives no newer figure. Trial
+F was not routed in detail. The DRC and
 LVS decks did not run on the round-4 database.

@@ -167,6 +167,24 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 utl::info FLW 24 "$joined cells of no region joined the column that their nets lead to"
 
 # ----------------------------------------------------------------------------
+# Configuration unit
+# ----------------------------------------------------------------------------
+# The configuration unit writes the registers of every slice. In the west
+# strip it stood at the spine's mouth with the ingress registers and their
+# hold buffers, where the first detailed route of the 40 um spine kept most
+# of its last violations (runs/rpe_top_route_6.rst). Its cells that no
+# column took join the spine of column 0, whose west half held nothing.
+set cfg_group [$block findGroup spine0]
+set cfg_count 0
+foreach inst [$block getInsts] {
+  if { [$inst getGroup] == "NULL" && [string match u_cfg/* [$inst getName]] } {
+    $cfg_group addInst $inst
+    incr cfg_count
+  }
+}
+utl::info FLW 25 "$cfg_count cells of the configuration unit joined spine0"
+
+# ----------------------------------------------------------------------------
 # Cells of no column
 # ----------------------------------------------------------------------------
 # Global placement spread the cells of no region over the slices as well, and

@@ -97,7 +97,7 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | slice DRC, LVS, routing, electrical | clean | pass | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | slice IR drop | 0.4% | 0.395% (estimate, typical SRAM power) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | top early IR, grid alone | 2.0% | 1.58% VDD, 1.74% VDD_EC, 1.93% VSS on the 40 um spine (estimate); 1.79%, 1.72%, 1.88% on the 30 um spine; 3.02%, 5.18%, 2.44% on the grid of runs v to x | `make ir-early`, `runs/rpe_top_route_5.rst`, `runs/rpe_top_ir_1.rst` |
-| top IR drop, sign-off | 2.0% | 2.18% VDD, 3.46% VDD_EC, 2.75% VSS on the routed top of run x, grid before `runs/rpe_top_ir_1.rst` (open, estimate) | `runs/rpe_top_route_4.rst`, run x (sign-off) |
+| top IR drop, sign-off | 2.0% | 2.27% VDD, 1.97% VSS on run ac's round-4 snapshot, the first routed top on the present grid (`--only` run; VDD_EC carried no slice current there); 2.18%, 3.46%, 2.75% on run x, grid before `runs/rpe_top_ir_1.rst` (open, estimate) | `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
 | slice gate simulation | every run | 22 of 22 | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | four-state acceptance and control runs | pass | pass (RTL and synthesized netlists) | `make fourstate`, doc/test.rst 7 |
 | scan shift through every chain | pass | pass: slice 3 chains of 2,522 (final netlist of run w), top 32 chains (finished top of run x with the final slice) | `make scan-shift`, doc/test.rst, `runs/rpe_top_route_4.rst` |
