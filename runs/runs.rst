@@ -92,4 +92,10 @@ rpe_top_route_6 ab     rpe_top    clock tree  -47.2    -783      -31.8     --   
 rpe_top_route_6 ab     rpe_top    global rt   --       --        --        2,155        --       --          --
 rpe_top_route_6 ac     rpe_top    clock tree  -84.1    -1115     +5.5      --           --       --          --
 rpe_top_route_6 ac     rpe_top    global rt   --       --        --        2,150        --       --          --
+rpe_top_route_6 ac     rpe_top    det. route  --       --        --        --           2,107    --          --
+rpe_top_route_6 ac4    rpe_top    sign-off    -542.4   -47490    -27.3     --           --       --          --
+rpe_top_route_6 E      rpe_top    clock tree  -56.1    -730      -7.5      --           --       --          --
+rpe_top_route_6 E      rpe_top    global rt   --       --        --        31,409       --       --          --
+rpe_top_route_6 F      rpe_top    clock tree  -85.7    -1089     -3.7      --           --       --          --
+rpe_top_route_6 F      rpe_top    global rt   --       --        --        1,470        --       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======
