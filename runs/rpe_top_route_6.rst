@@ -186,7 +186,8 @@ signal nets carry wires.
 
 Run ac's route ran on 14 threads from 17:27 to 20:45 UTC, at 28.9 GB of
 peak memory, and was stopped after round 7 to free the machine for trial F
-(section 9); its snapshots of rounds 0 to 7 are kept in the build folder.
+(section 9); its snapshots of rounds 0 to 7 are kept outside the
+repository, in its own build folder.
 
 =================  ===========  ==========
 Round              Violations   Time
@@ -333,8 +334,9 @@ copies want repair on their routed wires, by the ECO stage.
   118 times against 1,170; the hold buffers on the ingress inputs
   (section 6) remain the largest share of the mouth's cells.
 - Run the detailed route in one call with snapshots, to the end
-  (``make top-route``, and ``make top-route-resume`` after a stop). Run
-  ac's snapshots of rounds 0 to 7 are kept in its build folder.
+  (``make top-route``, and ``make top-route-resume`` after a stop). Trial
+  F's stages up to global route match the committed flow, and its results
+  are the build folder's top.
 - Repair timing and slew on the routed wires by the ECO stage, with the
   scan inputs timed as sign-off times them.
 - A whole sign-off of the routed top.
