@@ -166,6 +166,7 @@ Other targets:
 | `make image`, `make top-image` | the layout picture of a placed level |
 | `make check-floorplan` | the floorplan and scan check of the placed levels |
 | `make finish`, `make top-finish` | a level through routing to GDS |
+| `make top-route-resume` | the top's detailed route, on from the router's newest snapshot after a stop |
 | `make ... DRY=1` | which stages of a target would run again, with nothing changed |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on both, then the project's own checks, with a summary in `build/signoff/summary.txt` |
 | `make scan-shift BLOCK=...` | scan shift simulation through every chain |
