@@ -337,8 +337,12 @@ copies want repair on their routed wires, by the ECO stage.
   (``make top-route``, and ``make top-route-resume`` after a stop). Trial
   F's stages up to global route match the committed flow, and its results
   are the build folder's top.
-- Repair timing and slew on the routed wires by the ECO stage, with the
-  scan inputs timed as sign-off times them.
+- Repair timing and slew on the routed wires by the ECO stage. The
+  scan-input wires either get timed in the flow as sign-off times them in
+  the functional modes, or leave those modes' sign-off SDC as
+  ``scan_out`` does, with a proof or bench assertion that ``scan_en`` at
+  0 keeps ``scan_in`` from every register (a false path inside one
+  clock).
 - A whole sign-off of the routed top.
 
 12. Not run
