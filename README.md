@@ -71,7 +71,12 @@ modes no longer time the setup of `scan_in`, with a proof on the netlist in
 `make scan-shift`. The timing ECO on the routed top (`make top-eco`)
 repairs setup to -121.0 ps on estimates, but its detailed route does not
 work yet (552,323 violations a tenth into its first round), so it is not
-part of the chain. The top is not signed off.
+part of the chain. Run ae (runs/rpe_top_route_8.rst) rebuilt the top from
+the fixed tree stage: its tree stage passed the RTL comparison and
+equivalence, its route was cut to one round (44,815 violations) when round
+1 ran out of memory, and its sign-off, which did not end, passed equiv,
+gatesim, rtl and crossings and read setup -326.1 ps at SS (the output
+stage's reset copy) and hold -28.6 ps at FF. The top is not signed off.
 
 RTL freeze was declared in commit 745ce4e: the RTL in `rtl/` as of that
 commit, with the top's die of 760 x 373.7 um and core of
@@ -100,16 +105,16 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | slice DRC, LVS, routing, electrical | clean | pass | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | slice IR drop | 0.4% | 0.395% (estimate, typical SRAM power) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | top early IR, grid alone | 2.0% | 1.58% VDD, 1.74% VDD_EC, 1.93% VSS on the 40 um spine (estimate); 1.79%, 1.72%, 1.88% on the 30 um spine; 3.02%, 5.18%, 2.44% on the grid of runs v to x | `make ir-early`, `runs/rpe_top_route_5.rst`, `runs/rpe_top_ir_1.rst` |
-| top IR drop, sign-off | 2.0% | 2.27% VDD, 1.97% VSS on run ac's round-4 snapshot, the first routed top on the present grid (`--only` run; VDD_EC carried no slice current there); 2.18%, 3.46%, 2.75% on run x, grid before `runs/rpe_top_ir_1.rst` (open, estimate) | `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
+| top IR drop, sign-off | 2.0% | 2.24% VDD, 2.24% VSS on run ae (`runs/rpe_top_route_8.rst`); 2.27% VDD, 1.97% VSS on run ac's round-4 snapshot, the first routed top on the present grid (`--only` run; VDD_EC carried no slice current there); 2.18%, 3.46%, 2.75% on run x, grid before `runs/rpe_top_ir_1.rst` (open, estimate) | `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
 | slice gate simulation | every run | 22 of 22 | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | four-state acceptance and control runs | pass | pass (RTL and synthesized netlists) | `make fourstate`, doc/test.rst 7 |
 | scan shift through every chain | pass | pass: slice 3 chains of 2,522 (final netlist of run w), top 32 chains (finished top of run x with the final slice) | `make scan-shift`, doc/test.rst, `runs/rpe_top_route_4.rst` |
 | top placed WNS, SS, OCV | -47 ps or better | -32.2 ps (TNS -37.5 ps) on the 40 um spine (trial C) and -10.6 ps (TNS -81.5 ps) on the 30 um spine (run aa), on ideal clocks with the M5 wire estimate; -57.7 ps in run z, on the scan_in[21] wire that only shift uses, whose setup the flow SDC now leaves out | `runs/rpe_top_route_5.rst`, trial C and run aa (placement) |
-| top clock tree | balanced trunk from the south pin | 6 slice pins within 31.1 ps, insertion 0.71 to 1.13 ns and skew 415.5 ps at the flip-flops on the finished top of run ad (open against 470.5 ps and 94.1 ps); 93.4 ps, 0.63 to 1.16 ns and 537.1 ps in run x | `make check-targets`, `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_4.rst` |
+| top clock tree | balanced trunk from the south pin | 6 slice pins within 31.5 ps, insertion 0.70 to 1.11 ns and skew 407.7 ps at the flip-flops on the finished top of run ae (open against 470.5 ps and 94.1 ps); 31.1 ps, 0.71 to 1.13 ns and 415.5 ps in run ad | `make check-targets`, `runs/rpe_top_route_8.rst`, `runs/rpe_top_route_7.rst` |
 | top global route | no overflow | 1,470 overflows with the configuration unit in spine 0 (trial F, run ad), 84 upright at the west mouth; 2,150 at a density of 0.40 in run ac; 13,142 on the 30 um spine (run z) (open) | `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_5.rst` |
-| top detailed route | no violation | 5,416 violations after round 1 of run ad (stopped there); 2,107 after round 7 of run ac (8,296 after round 1); 21,131 after two rounds on the 30 um spine (run x) (open) | `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_6.rst` |
-| top setup and hold, every mode and corner | 0 ps or better | setup -316.8 ps at SS (382 endpoints in func), hold -30.2 ps at FF on run ad, from its unfinished sign-off's timing reports; -542.4 ps and -27.3 ps on run ac's round-4 snapshot; -776.6 ps and -124.9 ps in run x's whole sign-off (open) | `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
-| flat timing across the hierarchy | 0 ps or better | setup -1,342.9 ps, hold -97.9 ps at the slow corner; -836.9 ps and -124.9 ps at the fast (open) | `make flat-sta`, `runs/rpe_top_route_4.rst`, run x |
+| top detailed route | no violation | 44,815 violations after round 0 of run ae (round 1 killed for memory); 5,416 after round 1 of run ad (stopped there); 2,107 after round 7 of run ac (8,296 after round 1); 21,131 after two rounds on the 30 um spine (run x) (open) | `runs/rpe_top_route_8.rst`, `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_6.rst` |
+| top setup and hold, every mode and corner | 0 ps or better | setup -326.1 ps at SS (397 endpoints in func), hold -28.6 ps at FF on run ae, from its unfinished sign-off's slack check (`runs/rpe_top_route_8.rst`); setup -316.8 ps at SS (382 endpoints in func), hold -30.2 ps at FF on run ad, from its unfinished sign-off's timing reports; -542.4 ps and -27.3 ps on run ac's round-4 snapshot; -776.6 ps and -124.9 ps in run x's whole sign-off (open) | `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
+| flat timing across the hierarchy | 0 ps or better | setup -326.1 ps at the slow corner, hold -12.5 ps at the fast, run ae; -1,342.9 ps and -124.9 ps in run x (open) | `make flat-sta`, `runs/rpe_top_route_8.rst`, `runs/rpe_top_route_4.rst` |
 | slice utilization | 50% | 60.3% (open) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | SLVT share | 25% at most | 6.0% (slice, final); 0% (top, run w) | `make check-targets`, runs w |
 | slice cells at synthesis | 52,000 planned | 44,922 | `runs/rpe_slice_final_3.rst` |
@@ -128,8 +133,7 @@ its drop share on the grid alone, the project's own checks (scan shift,
 four-state runs, targets, flat timing, early IR, UPF), and the RTL freeze.
 Open: the slice's utilization and clock skew in the project's target
 check, and at the top the channel width, cell count, insertion delay and
-skew, setup, hold and slew, a rebuild from the tree stage with the fixed
-scan order, a complete detailed route, a whole sign-off of a top built
+skew, setup, hold and slew, a complete detailed route, a whole sign-off of a top built
 from the present RTL and flow, the ECO's detailed route, and `make
 signoff` from a clean checkout. Each open item stands in
 `signoff/pending` with its figure.
