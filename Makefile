@@ -68,7 +68,8 @@ stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow
                            flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl \
                            flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl flow/$(1)/route_more.tcl \
                            flow/$(1)/route_start.tcl flow/$(1)/route_resume.tcl \
-                           flow/scripts/scan_order.tcl flow/scripts/route_args.tcl flow/scripts/input_sources.tcl
+                           flow/scripts/scan_order.tcl flow/scripts/route_args.tcl flow/scripts/input_sources.tcl \
+                           flow/$(1)/resize_free.tcl
 stage_files_floorplan    = $(filter-out $(call stage_files_late,$(1)) $(call stage_files_synth,$(1)),$(call stage_files_scripts,$(1)))
 
 # After synthesis each stage calls the ORFS steps themselves (do-*), not
@@ -282,7 +283,7 @@ top-global-place: top-floorplan
 	$(STAGE) $(TOP_WORK) global_place --files $(stage_files_global_place) -- $(TOP_ORFS) $(DO_GLOBAL_PLACE)
 
 top-place: top-global-place
-	$(STAGE) $(TOP_WORK) place --files $(stage_files_place) flow/rpe_top/wire_rc.tcl -- $(TOP_ORFS) $(DO_PLACE)
+	$(STAGE) $(TOP_WORK) place --files $(stage_files_place) flow/rpe_top/wire_rc.tcl flow/rpe_top/resize_free.tcl -- $(TOP_ORFS) $(DO_PLACE)
 
 top-cts: top-place
 	$(STAGE) $(TOP_WORK) cts --files $(call stage_files_cts,rpe_top) flow/rpe_top/wire_rc.tcl flow/rpe_top/clock_setup.tcl flow/rpe_top/clock_trunk.tcl \

@@ -41,6 +41,17 @@ set_false_path -setup -from [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
+# The flow repairs the scan inputs' hold against an arrival 40 ps earlier
+# than the port budget's. With the budget's own 0 ps and the 10 ps hold
+# margin, run ae's flow saw them met, and its sign-off read -28.6 ps at FF
+# from scan_in[17] to slice 5's scan_in[2], the worst of 101 endpoints, and
+# -11.8 ps at SS from scan_in[26] to an egress packer's SI
+# (runs/rpe_top_route_8.rst): the slices' flip-flops are clocked 43 to
+# 97 ps after the top's mean at FF, and the routed tree moves the mean that
+# the budget follows. This is the flow's margin only; sign-off's modes keep
+# the budget of ports.sdc.
+set_input_delay {*}$outside -min -40 [get_ports scan_in*]
+
 # The slice's timing view gives its input pins no slew limit, so repair
 # left 530 um configuration nets to two slices unrepeated (1.25 to 1.34 ns
 # at the slice pins after placement, runs/rpe_top_route_5.rst). The design

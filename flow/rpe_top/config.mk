@@ -64,6 +64,15 @@ export POST_MACRO_PLACE_TCL  = $(RPE_FLOW)/floorplan.tcl
 export PDN_TCL               = $(RPE_FLOW)/pdn.tcl
 export POST_PDN_TCL          = $(RPE_FLOW)/pdn_finish.tcl
 export MACRO_ROWS_HALO_X     = 1.0
+
+# The top's tap and end cap cells are the slices' own, the LVT TAPCELL,
+# though the top's first flavor is RVT. Sign-off's well check counts as a
+# tap only a master that the top itself places, so with the RVT tap every
+# n-well inside the six slices, tied by the slices' LVT taps, read as
+# untied: 3,096 in runs x and ae, the same count on both floorplans
+# (runs/rpe_top_route_8.rst). A tap cell holds no transistor, so its
+# flavor changes nothing else.
+export TAP_CELL_NAME         = TAPCELL_ASAP7_75t_L
 export MACRO_ROWS_HALO_Y     = 0.5
 export MAX_ROUTING_LAYER     = M7
 
@@ -94,6 +103,7 @@ export GPL_TIMING_DRIVEN = 0
 # in one of the edge strips (GPL-0307), so the step is held smaller.
 export MAX_PLACE_STEP_COEF = 1.02
 export PRE_RESIZE_TCL        = $(RPE_FLOW)/wire_rc.tcl
+export POST_RESIZE_TCL       = $(RPE_FLOW)/resize_free.tcl
 export POST_GLOBAL_PLACE_TCL = $(RPE_ROOT)/flow/scripts/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(RPE_FLOW)/legalize.tcl
 

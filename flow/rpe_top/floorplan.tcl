@@ -191,13 +191,13 @@ utl::info FLW 25 "$cfg_count cells of the configuration unit joined spine0"
 # their nets then crossed the die. Hard blockages over the slices made it
 # diverge at its first step (GPL-0304), and a region of several boxes is
 # placed over their bounding box. So every remaining cell joins the region of
-# one strip by its unit: the egress output at the east edge, the TAP and the
-# reset synchronizer at the south edge, and the ingress, configuration and
-# the rest at the west edge. A scan enable leaf buffer joins the region of
-# the flops it drives.
+# one strip by its unit: the egress output at the east edge, the TAP at the
+# south edge, and the ingress, configuration and the rest at the west edge.
+# The reset synchronizer is a member of the middle spine (regions.tcl). A
+# scan enable leaf buffer joins the region of the flops it drives.
 set edge_units {
   east  {u_egress/*}
-  south {u_tap/* u_reset_sync/*}
+  south {u_tap/*}
   west  {*}
 }
 dict for {name patterns} $edge_units {

@@ -31,6 +31,13 @@ source [file join [file dirname [info script]] setup.tcl]
 # scoring of the floorplan to move them, and at the west edge a copy drove
 # registers at the far end of the die. The east strip takes no members, so
 # the output stage's copy stands in the last spine, next to the east strip.
+# The reset synchronizer that feeds every copy stands in the middle spine.
+# At the south edge beside rst_n, its path to the output stage's copy was
+# the worst of run ae's sign-off at SS (-326.1 ps through four wire
+# repeaters, runs/rpe_top_route_8.rst); from the middle of the die no copy
+# is more than half the die's width away. rst_n is bounded to one period
+# and has no hold relation (constraints/rpe_top/ports.sdc), so its longer
+# route to the first stage costs nothing.
 
 # ----------------------------------------------------------------------------
 # Boxes {x0 y0 x1 y1} in microns from the floorplan geometry
@@ -174,7 +181,8 @@ set rpe_top_regions {
                 {u_cfg/clamp_column* 1 1} {u_cfg/reset_column* 1 1}
                 {u_cfg/column_valid* 6 11}
                 {u_cfg/idle_relay* 2 2} {u_cfg/idle_relay* 5 5}
-                {u_cfg/empty_relay* 2 2} {u_cfg/empty_relay* 5 5}}
+                {u_cfg/empty_relay* 2 2} {u_cfg/empty_relay* 5 5}
+                u_reset_sync/*}
     share      0.8
   }
   spine2 {
