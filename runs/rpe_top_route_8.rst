@@ -34,17 +34,19 @@ The fixed tree stage of ``runs/rpe_top_route_7.rst`` (section 5) was taken
 as run ae's: same placement (``3_place.odb`` as in run ad), the committed
 tree stage and global route, their stamps adopted (``make
 top-global-route ADOPT=1``).
-The record of that trial gives its setup as -85.72 ps; the two slack lines
-read from the log in run ae came from reports that were not noted before
-the folder was lost, so the -167.86 ps in ``runs/runs.rst`` is the later of
-the two lines, not a second tree stage.
+The record of that trial gives its setup as -85.72 ps at the stage's end.
+The two slack lines read from the log in run ae, -297.16 and -167.86 ps,
+are the trunk balance's own reports between its rounds, before the stage's
+timing repair (``clock_trunk.tcl``, ``trunk_balance``), as the rebuild of
+``runs/rpe_top_route_9.rst`` shows in its own log; the tree stage's figure
+in ``runs/runs.rst`` stays the fix trial's row.
 
 ==================  ===================================================
 Stage               Run ae
 ==================  ===================================================
 tree stage          ``FLW-0331``: input sources of 64,652 cells kept;
-                    978 hold buffers; worst slack lines of -297.16 ps and
-                    -167.86 ps in the stage's log, hold -3.66 ps
+                    978 hold buffers; setup -85.72 ps and hold -3.66 ps
+                    at the stage's end (the fix trial's figures)
 global route        1,516 overflows: M6 845, M7 514, M5 66, M3 48, M4 39,
                     M2 4 (trial F, run ad: 1,470)
 ==================  ===================================================

@@ -101,7 +101,6 @@ rpe_top_route_6 F      rpe_top    global rt   --       --        --        1,470
 rpe_top_route_7 ad     rpe_top    det. route  --       --        --        --           5,416    --          --
 rpe_top_route_7 ad     rpe_top    ECO (est.)  -121.0   -992      -2.5      --           --       --          --
 rpe_top_route_7 fix    rpe_top    clock tree  -85.7    -1089     -3.7      --           --       --          --
-rpe_top_route_8 ae     rpe_top    clock tree  -167.9   --        -3.7      --           --       --          --
 rpe_top_route_8 ae     rpe_top    global rt   --       --        --        1,516        --       --          --
 rpe_top_route_8 ae     rpe_top    det. route  --       --        --        --           44,815   --          --
 rpe_top_route_8 ae     rpe_top    sign-off    -326.1   -17590    -28.6     --           --       --          --

@@ -107,7 +107,7 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | top early IR, grid alone | 2.0% | 1.58% VDD, 1.74% VDD_EC, 1.93% VSS on the 40 um spine (estimate); 1.79%, 1.72%, 1.88% on the 30 um spine; 3.02%, 5.18%, 2.44% on the grid of runs v to x | `make ir-early`, `runs/rpe_top_route_5.rst`, `runs/rpe_top_ir_1.rst` |
 | top IR drop, sign-off | 2.0% | 2.24% VDD, 2.24% VSS on run ae (`runs/rpe_top_route_8.rst`); 2.27% VDD, 1.97% VSS on run ac's round-4 snapshot, the first routed top on the present grid (`--only` run; VDD_EC carried no slice current there); 2.18%, 3.46%, 2.75% on run x, grid before `runs/rpe_top_ir_1.rst` (open, estimate) | `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
 | slice gate simulation | every run | 22 of 22 | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
-| four-state acceptance and control runs | pass | pass (RTL and synthesized netlists) | `make fourstate`, doc/test.rst 7 |
+| four-state acceptance and control runs | pass | rtl acceptance and control, gates control and the bad case pass; the gates acceptance run fails on unknowns that the synthesized slice's fill-address incrementer keeps after power-up, a simulation pessimism by a two-valued evaluation of its cone (open, `signoff/pending` fourstate/gates) | `make fourstate`, `runs/rpe_top_route_9.rst` |
 | scan shift through every chain | pass | pass: slice 3 chains of 2,522 (final netlist of run w), top 32 chains (finished top of run x with the final slice) | `make scan-shift`, doc/test.rst, `runs/rpe_top_route_4.rst` |
 | top placed WNS, SS, OCV | -47 ps or better | -32.2 ps (TNS -37.5 ps) on the 40 um spine (trial C) and -10.6 ps (TNS -81.5 ps) on the 30 um spine (run aa), on ideal clocks with the M5 wire estimate; -57.7 ps in run z, on the scan_in[21] wire that only shift uses, whose setup the flow SDC now leaves out | `runs/rpe_top_route_5.rst`, trial C and run aa (placement) |
 | top clock tree | balanced trunk from the south pin | 6 slice pins within 31.5 ps, insertion 0.70 to 1.11 ns and skew 407.7 ps at the flip-flops on the finished top of run ae (open against 470.5 ps and 94.1 ps); 31.1 ps, 0.71 to 1.13 ns and 415.5 ps in run ad | `make check-targets`, `runs/rpe_top_route_8.rst`, `runs/rpe_top_route_7.rst` |
