@@ -350,6 +350,17 @@ control         ``gates``  300     6 verdicts                99 s
 Every run passed. In the acceptance run every output of every slice was
 unknown in 7,185 of the 13,401 samples.
 
+Those figures are from the netlists of 2026-12-25, before the last RTL
+changes. On the netlists of the present RTL, rebuilt from a clean checkout
+(``runs/rpe_top_route_9.rst``, section 7), the bad case, both ``rtl`` runs
+and the ``gates`` control run pass, and the ``gates`` acceptance run fails
+from cycle 5,536 (unknown ``egr_tdata``, then wrong parity data). The
+unknowns come from the synthesized slice: after a power-up, its stage
+buffer's fill address takes unknown bits at a PDU's first word, which every
+two-valued assignment of the unknown flip-flops in their cones sets right,
+so they are a pessimism of four-state gate simulation. The run stays
+failing and is listed in ``signoff/pending`` (``fourstate/gates``).
+
 7.5 Bad input
 -------------
 

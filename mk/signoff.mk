@@ -5,37 +5,86 @@
 
 # make signoff rebuilds the slice and the top from the checkout, runs the
 # sign-off command on both and then the project's own checks. A failing step
-# does not stop the later ones, so that one run gives every result. The
-# summary lists each step with its status, and the target fails if any step
-# failed. SIGNOFF OPEN, where every failure stands in signoff/pending, counts
-# as a pass of that step.
+# does not stop the later ones, so that one run gives every result; a step
+# whose inputs failed is still run, and fails in turn where it cannot. The
+# summary lists each step with its status, time and log, and the target
+# fails if any step failed. SIGNOFF OPEN, where every failure stands in
+# signoff/pending, counts as a pass of that step.
+#
+# Each step is a target of its own, so that make -j4 signoff runs the
+# slice's sign-off and the checks that need only the synthesized or
+# floorplanned top beside the top's route. One after another, the steps
+# measured on a new machine (runs/rpe_top_route_9.rst) add up to more than
+# a session: 71 minutes for the slice, 36 for its sign-off, and the top's
+# route alone runs its whole schedule. The stages keep their content stamps,
+# so on a build folder that matches the checkout the rebuild steps only
+# check them: empty build/ to rebuild.
 SIGNOFF_OUT     = build/signoff
 SIGNOFF_SUMMARY = $(SIGNOFF_OUT)/summary.txt
+SIGNOFF_STATUS  = $(SIGNOFF_OUT)/status
 
-SIGNOFF_STEPS = \
-  "slice to GDS|$(MAKE) BLOCK=rpe_slice NUM_CORES=8 finish" \
-  "slice views|$(MAKE) -j1 BLOCK=rpe_slice views views-typical VIEW_STAGE=6_final" \
-  "slice sign-off|signoff run signoff/rpe_slice.toml --out $(SIGNOFF_OUT)/rpe_slice" \
-  "top to GDS|$(MAKE) top-finish TOP_NUM_CORES=8" \
-  "top sign-off|signoff run signoff/rpe_top.toml --out $(SIGNOFF_OUT)/rpe_top" \
-  "slice targets|$(MAKE) check-targets-case && $(MAKE) check-targets BLOCK=rpe_slice" \
-  "top targets|$(MAKE) check-targets BLOCK=rpe_top" \
-  "flat timing|$(MAKE) -j3 flat-sta-case flat-sta" \
-  "scan shift|$(MAKE) scan-shift-levels" \
-  "four-state|$(MAKE) -j3 fourstate" \
-  "early IR|$(MAKE) ir-early-case && $(MAKE) ir-early BLOCK=rpe_slice && $(MAKE) ir-early BLOCK=rpe_top" \
-  "UPF|$(MAKE) upf-check-case && $(MAKE) upf-check"
+# $(1) step name, $(2) command
+define signoff_step
+	@mkdir -p $(SIGNOFF_STATUS)
+	@log=$(SIGNOFF_OUT)/$$(echo '$(1)' | tr ' ' '_').log; start=$$(date +%s); \
+	if sh -c '$(2)' > $$log 2>&1; then status=PASS; else status=FAIL; fi; \
+	printf '%-6s %-16s %6d s  %s\n' $$status '$(1)' $$(( $$(date +%s) - start )) $$log \
+	  > $(SIGNOFF_STATUS)/$$(echo '$(1)' | tr ' ' '_')
+endef
 
-.PHONY: signoff
-signoff:
-	mkdir -p $(SIGNOFF_OUT)
-	: > $(SIGNOFF_SUMMARY)
-	for step in $(SIGNOFF_STEPS); do \
-	  name=$${step%%|*}; command=$${step#*|}; \
-	  log=$(SIGNOFF_OUT)/$$(echo $$name | tr ' ' '_').log; \
-	  start=$$(date +%s); \
-	  if sh -c "$$command" > $$log 2>&1; then status=PASS; else status=FAIL; fi; \
-	  printf '%-6s %-16s %6d s  %s\n' $$status "$$name" $$(( $$(date +%s) - start )) $$log >> $(SIGNOFF_SUMMARY); \
-	done
+SIGNOFF_STEPS = so-slice-gds so-slice-views so-slice-signoff so-top-gds so-top-signoff \
+                so-slice-targets so-top-targets so-flat so-scan so-fourstate so-ir so-upf
+
+.PHONY: signoff signoff-clear $(SIGNOFF_STEPS)
+signoff: $(SIGNOFF_STEPS)
+	cat $(SIGNOFF_STATUS)/* > $(SIGNOFF_SUMMARY)
 	cat $(SIGNOFF_SUMMARY)
 	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+signoff-clear:
+	rm -rf $(SIGNOFF_STATUS)
+
+so-slice-gds: signoff-clear
+	$(call signoff_step,slice to GDS,$(MAKE) BLOCK=rpe_slice NUM_CORES=8 finish)
+
+so-slice-views: so-slice-gds
+	$(call signoff_step,slice views,$(MAKE) -j1 BLOCK=rpe_slice views views-typical VIEW_STAGE=6_final)
+
+so-slice-signoff: so-slice-views
+	$(call signoff_step,slice sign-off,signoff run signoff/rpe_slice.toml -j 3 --out $(SIGNOFF_OUT)/rpe_slice)
+
+so-top-gds: so-top-floorplan
+	$(call signoff_step,top to GDS,$(MAKE) top-finish TOP_NUM_CORES=12)
+
+so-top-signoff: so-top-gds
+	$(call signoff_step,top sign-off,signoff run signoff/rpe_top.toml -j 12 --out $(SIGNOFF_OUT)/rpe_top)
+
+so-slice-targets: so-slice-gds
+	$(call signoff_step,slice targets,$(MAKE) check-targets-case && $(MAKE) check-targets BLOCK=rpe_slice)
+
+so-top-targets: so-top-gds
+	$(call signoff_step,top targets,$(MAKE) check-targets BLOCK=rpe_top)
+
+so-flat: so-top-gds
+	$(call signoff_step,flat timing,$(MAKE) -j3 flat-sta-case flat-sta)
+
+so-scan: so-top-gds
+	$(call signoff_step,scan shift,$(MAKE) scan-shift-levels)
+
+# The four-state runs read both levels' synthesized netlists, early IR the
+# top's floorplan and the UPF check its synthesized database: the top's
+# floorplan stage is their input, and they run beside its later stages.
+so-fourstate so-ir so-upf: so-top-floorplan
+
+.PHONY: so-top-floorplan
+so-top-floorplan: so-slice-views
+	$(MAKE) top-floorplan TOP_NUM_CORES=12 || true
+
+so-fourstate:
+	$(call signoff_step,four-state,$(MAKE) -j3 fourstate)
+
+so-ir:
+	$(call signoff_step,early IR,$(MAKE) ir-early-case && $(MAKE) ir-early BLOCK=rpe_slice && $(MAKE) ir-early BLOCK=rpe_top)
+
+so-upf:
+	$(call signoff_step,UPF,$(MAKE) upf-check-case && $(MAKE) upf-check)
