@@ -66,7 +66,7 @@ so-top-targets: so-top-gds
 	$(call signoff_step,top targets,$(MAKE) check-targets BLOCK=rpe_top)
 
 so-flat: so-top-gds
-	$(call signoff_step,flat timing,$(MAKE) -j3 flat-sta-case flat-sta)
+	$(call signoff_step,flat timing,$(MAKE) -k -j3 flat-sta-case flat-sta)
 
 so-scan: so-top-gds
 	$(call signoff_step,scan shift,$(MAKE) scan-shift-levels)

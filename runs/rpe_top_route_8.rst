@@ -23,9 +23,10 @@ and what the rest of the sign-off reads on a correct netlist.
 The session that made run ae ended with its machine before it landed, and
 its build folder did not survive: the figures below are the ones its
 commands printed, copied before the end; none of its databases or reports
-remain. ``runs/rpe_top_final.png`` is run ae's finished top (``make image
-BLOCK=rpe_top WORK=build/rpe_top IMAGE_STAGE=6_final IMAGE_WIDTH=3600
-IMAGE_FILE=runs/rpe_top_final.png``, placement view).
+remain. ``runs/rpe_top_final.png`` was run ae's finished top in commit
+07c91f0 (``make image BLOCK=rpe_top WORK=build/rpe_top IMAGE_STAGE=6_final
+IMAGE_WIDTH=3600 IMAGE_FILE=runs/rpe_top_final.png``, placement view);
+run af's has since replaced it (``runs/rpe_top_route_9.rst``).
 
 2. Tree stage and global route
 ==============================
@@ -45,7 +46,8 @@ in ``runs/runs.rst`` stays the fix trial's row.
 Stage               Run ae
 ==================  ===================================================
 tree stage          ``FLW-0331``: input sources of 64,652 cells kept;
-                    978 hold buffers; setup -85.72 ps and hold -3.66 ps
+                    978 hold buffers in the stage's log; setup
+                    -85.72 ps and hold -3.66 ps
                     at the stage's end (the fix trial's figures)
 global route        1,516 overflows: M6 845, M7 514, M5 66, M3 48, M4 39,
                     M2 4 (trial F, run ad: 1,470)
@@ -204,12 +206,15 @@ ir             fail    1 of 3: VDD 2.2434% against 2.0%, 15.7 mV at
 lvs            fail    5 of 7: 3,096 n-wells without a tap, the first at
                        x = 383.736 um, y = 316 to 325 um (run x had the same
                        count); 2,598 shorts, the route's violations
-drc, routing,  --      had not reported
+drc,           --      had not reported
+routing,
 clocks, sdc,
 exceptions,
 constrained,
-levels, goals,
-faults, record
+levels,
+goals,
+faults,
+record
 =============  ======  ==============================================================
 
 The slack figures rest on the typical-only SRAM view and are estimates.

@@ -104,4 +104,10 @@ rpe_top_route_7 fix    rpe_top    clock tree  -85.7    -1089     -3.7      --   
 rpe_top_route_8 ae     rpe_top    global rt   --       --        --        1,516        --       --          --
 rpe_top_route_8 ae     rpe_top    det. route  --       --        --        --           44,815   --          --
 rpe_top_route_8 ae     rpe_top    sign-off    -326.1   -17590    -28.6     --           --       --          --
+rpe_top_route_9 af     rpe_slice  final       -7.8     -90       --        0            0        --          --
+rpe_top_route_9 af     rpe_slice  sign-off    +22.8    0         +5.7      --           0        --          --
+rpe_top_route_9 af     rpe_top    clock tree  -83.1    -1070     -5.3      --           --       --          --
+rpe_top_route_9 af     rpe_top    global rt   --       --        --        1,261        --       --          --
+rpe_top_route_9 af     rpe_top    det. route  --       --        --        --           293      --          --
+rpe_top_route_9 af     rpe_top    sign-off    -142.2   -5603     -30.2     --           --       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

@@ -57,26 +57,28 @@ clock pins, and the scan chains are stitched again along the built tree,
 which cut the hold buffers on run z's placement from 20,694 to 7,947
 (runs/rpe_top_hold_1.rst).
 
-Run x of runs/rpe_top_route_4.rst is the only top with a whole `signoff
-run` (`SIGNOFF FAIL`, each miss with its row in `signoff/pending`). Run ad
-(runs/rpe_top_route_7.rst), with the configuration unit in spine 0, was
-routed to 5,416 violations after round 1 and finished; its sign-off did not
-end within the session. Its equivalence and final gate simulations failed
-on one narrow register, whose input the tree stage's scan order had
-rewired through a buffer shared with the scan path: the order is fixed,
-and the tree stage now stops if any functional input changes its source
-(FLW-0330), so the top is to be rebuilt from its tree stage. Its timing
-reports read setup -316.8 ps at SS and hold -30.2 ps at FF. The functional
-modes no longer time the setup of `scan_in`, with a proof on the netlist in
-`make scan-shift`. The timing ECO on the routed top (`make top-eco`)
-repairs setup to -121.0 ps on estimates, but its detailed route does not
-work yet (552,323 violations a tenth into its first round), so it is not
-part of the chain. Run ae (runs/rpe_top_route_8.rst) rebuilt the top from
-the fixed tree stage: its tree stage passed the RTL comparison and
-equivalence, its route was cut to one round (44,815 violations) when round
-1 ran out of memory, and its sign-off, which did not end, passed equiv,
-gatesim, rtl and crossings and read setup -326.1 ps at SS (the output
-stage's reset copy) and hold -28.6 ps at FF. The top is not signed off.
+Run af (runs/rpe_top_route_9.rst) built both levels again from a clean
+checkout on a new machine, with four fixes from run ae's sign-off in the
+top's flow: the slices' LVT tap cell at the top, so that sign-off's well
+check sees the slices' taps; the reset synchronizer in the middle spine;
+a design repair of the nets that the flow's case analysis holds
+(`scan_mode`); and 40 ps of flow hold margin on `scan_in`. The slice came
+out as run w and signs off again (`SIGNOFF PASS`). The top's tree stage
+read -83.1 ps, its global route 1,261 overflows, and its detailed route
+fell to 293 violations after round 16, still falling, when it was stopped
+for the sign-off; they are shorts where the top's wires reach the slices'
+pins and M6 band. Its whole sign-off ends `SIGNOFF OPEN`, the first
+of a top whose every failure stands in `signoff/pending`: setup -142.2 ps
+at SS (run ae: -326.1 ps), hold -30.2 ps at FF, IR 2.28% on VDD, 4,241
+slew misses on routed nets, the route's shorts in routing, lvs and drc,
+and the cell count; equivalence, the RTL comparison, gate simulation,
+crossings and the n-wells pass. The top is not signed off. The timing ECO on the
+routed top (`make top-eco`, runs/rpe_top_route_7.rst) repairs setup on
+estimates, but its detailed route does not work yet, so it is not part of
+the chain. Earlier tops: run x (runs/rpe_top_route_4.rst), the first whole
+sign-off; runs ad and ae (runs/rpe_top_route_7.rst,
+runs/rpe_top_route_8.rst), whose scan-order fault and its fix were shown
+by the RTL comparison and equivalence.
 
 RTL freeze was declared in commit 745ce4e: the RTL in `rtl/` as of that
 commit, with the top's die of 760 x 373.7 um and core of
@@ -84,8 +86,10 @@ commit, with the top's die of 760 x 373.7 um and core of
 160.38 um and core of (1.08, 1.08) to (224.10, 159.30) um. Later RTL
 changes need a reason from a report, a review or a failing test. The last change before it, the clock-gate enable
 of the egress skid register, came from the placed timing of run y
-(runs/rpe_top_route_5.rst). `make signoff` has not yet run from a clean
-checkout; its steps were run one at a time as the records say.
+(runs/rpe_top_route_5.rst). `make signoff` has not yet run as one
+command from a clean checkout: in run af its steps were run by hand from
+an empty build folder, with the times in runs/rpe_top_route_9.rst, and the
+target now runs its steps side by side under `make -j4 signoff`.
 
 The table gives each target against the measured result and the run that gave
 it. Slack figures rest on the typical-only SRAM view and are estimates.
@@ -101,24 +105,24 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | parity read issue to write-back | 6 cycles | 3 | `rtl/rpe_parity.sv` |
 | coverage, slice | 90% lines and branches | 100%, 99.7% | `signoff run --only coverage`, 2026-12-25 |
 | coverage, top | 90% lines and branches | 99.8%, 99.6% | `signoff run --only coverage`, 2026-12-25 |
-| slice setup and hold, every mode and corner | 0 ps or better | +22.8 ps setup (func, SS), +5.7 ps hold (FF) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
-| slice DRC, LVS, routing, electrical | clean | pass | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
+| slice setup and hold, every mode and corner | 0 ps or better | +22.8 ps setup (func, SS), +5.7 ps hold (FF), in run w and again in run af's rebuild | `runs/rpe_slice_final_3.rst`, `runs/rpe_top_route_9.rst` (sign-off) |
+| slice DRC, LVS, routing, electrical | clean | pass (runs w and af) | `runs/rpe_slice_final_3.rst`, `runs/rpe_top_route_9.rst` (sign-off) |
 | slice IR drop | 0.4% | 0.395% (estimate, typical SRAM power) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | top early IR, grid alone | 2.0% | 1.58% VDD, 1.74% VDD_EC, 1.93% VSS on the 40 um spine (estimate); 1.79%, 1.72%, 1.88% on the 30 um spine; 3.02%, 5.18%, 2.44% on the grid of runs v to x | `make ir-early`, `runs/rpe_top_route_5.rst`, `runs/rpe_top_ir_1.rst` |
-| top IR drop, sign-off | 2.0% | 2.24% VDD, 2.24% VSS on run ae (`runs/rpe_top_route_8.rst`); 2.27% VDD, 1.97% VSS on run ac's round-4 snapshot, the first routed top on the present grid (`--only` run; VDD_EC carried no slice current there); 2.18%, 3.46%, 2.75% on run x, grid before `runs/rpe_top_ir_1.rst` (open, estimate) | `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
+| top IR drop, sign-off | 2.0% | 2.28% VDD, 2.20% VSS on run af (`runs/rpe_top_route_9.rst`); 2.24% VDD, 2.24% VSS on run ae (`runs/rpe_top_route_8.rst`); 2.27% VDD, 1.97% VSS on run ac's round-4 snapshot, the first routed top on the present grid (`--only` run; VDD_EC carried no slice current there); 2.18%, 3.46%, 2.75% on run x, grid before `runs/rpe_top_ir_1.rst` (open, estimate) | `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
 | slice gate simulation | every run | 22 of 22 | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
 | four-state acceptance and control runs | pass | rtl acceptance and control, gates control and the bad case pass; the gates acceptance run fails on unknowns that the synthesized slice's fill-address incrementer keeps after power-up, a simulation pessimism by a two-valued evaluation of its cone (open, `signoff/pending` fourstate/gates) | `make fourstate`, `runs/rpe_top_route_9.rst` |
-| scan shift through every chain | pass | pass: slice 3 chains of 2,522 (final netlist of run w), top 32 chains (finished top of run x with the final slice) | `make scan-shift`, doc/test.rst, `runs/rpe_top_route_4.rst` |
+| scan shift through every chain | pass | pass: slice 3 chains over 7,566 flip-flops, top 32 chains over 74,865, on the finished levels of run af | `make scan-shift-levels`, doc/test.rst, `runs/rpe_top_route_9.rst` |
 | top placed WNS, SS, OCV | -47 ps or better | -32.2 ps (TNS -37.5 ps) on the 40 um spine (trial C) and -10.6 ps (TNS -81.5 ps) on the 30 um spine (run aa), on ideal clocks with the M5 wire estimate; -57.7 ps in run z, on the scan_in[21] wire that only shift uses, whose setup the flow SDC now leaves out | `runs/rpe_top_route_5.rst`, trial C and run aa (placement) |
-| top clock tree | balanced trunk from the south pin | 6 slice pins within 31.5 ps, insertion 0.70 to 1.11 ns and skew 407.7 ps at the flip-flops on the finished top of run ae (open against 470.5 ps and 94.1 ps); 31.1 ps, 0.71 to 1.13 ns and 415.5 ps in run ad | `make check-targets`, `runs/rpe_top_route_8.rst`, `runs/rpe_top_route_7.rst` |
-| top global route | no overflow | 1,470 overflows with the configuration unit in spine 0 (trial F, run ad), 84 upright at the west mouth; 2,150 at a density of 0.40 in run ac; 13,142 on the 30 um spine (run z) (open) | `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_5.rst` |
-| top detailed route | no violation | 44,815 violations after round 0 of run ae (round 1 killed for memory); 5,416 after round 1 of run ad (stopped there); 2,107 after round 7 of run ac (8,296 after round 1); 21,131 after two rounds on the 30 um spine (run x) (open) | `runs/rpe_top_route_8.rst`, `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_6.rst` |
-| top setup and hold, every mode and corner | 0 ps or better | setup -326.1 ps at SS (397 endpoints in func), hold -28.6 ps at FF on run ae, from its unfinished sign-off's slack check (`runs/rpe_top_route_8.rst`); setup -316.8 ps at SS (382 endpoints in func), hold -30.2 ps at FF on run ad, from its unfinished sign-off's timing reports; -542.4 ps and -27.3 ps on run ac's round-4 snapshot; -776.6 ps and -124.9 ps in run x's whole sign-off (open) | `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
-| flat timing across the hierarchy | 0 ps or better | setup -326.1 ps at the slow corner, hold -12.5 ps at the fast, run ae; -1,342.9 ps and -124.9 ps in run x (open) | `make flat-sta`, `runs/rpe_top_route_8.rst`, `runs/rpe_top_route_4.rst` |
+| top clock tree | balanced trunk from the south pin | 6 slice pins within 37.7 ps, insertion 0.71 to 1.11 ns and skew 405.2 ps at the flip-flops on the finished top of run af (open against 470.5 ps and 94.1 ps); 31.5 ps, 0.70 to 1.11 ns and 407.7 ps in run ae | `make check-targets`, `runs/rpe_top_route_9.rst`, `runs/rpe_top_route_8.rst` |
+| top global route | no overflow | 1,261 overflows in run af (M6 567, M7 517); 1,470 overflows with the configuration unit in spine 0 (trial F, run ad), 84 upright at the west mouth; 2,150 at a density of 0.40 in run ac; 13,142 on the 30 um spine (run z) (open) | `runs/rpe_top_route_9.rst`, `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_5.rst` |
+| top detailed route | no violation | 293 violations after round 16 of run af, still falling when stopped, most of them shorts at the slices' pins and M6 band; 44,815 violations after round 0 of run ae (round 1 killed for memory); 5,416 after round 1 of run ad (stopped there); 2,107 after round 7 of run ac (8,296 after round 1); 21,131 after two rounds on the 30 um spine (run x) (open) | `runs/rpe_top_route_9.rst`, `runs/rpe_top_route_8.rst`, `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_6.rst` |
+| top setup and hold, every mode and corner | 0 ps or better | setup -142.2 ps at SS (169 endpoints in func, TNS -5.60 ns), hold -30.2 ps at FF (122 endpoints) in run af's sign-off (`runs/rpe_top_route_9.rst`); setup -326.1 ps at SS (397 endpoints in func), hold -28.6 ps at FF on run ae, from its unfinished sign-off's slack check (`runs/rpe_top_route_8.rst`); setup -316.8 ps at SS (382 endpoints in func), hold -30.2 ps at FF on run ad, from its unfinished sign-off's timing reports; -542.4 ps and -27.3 ps on run ac's round-4 snapshot; -776.6 ps and -124.9 ps in run x's whole sign-off (open) | `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
+| flat timing across the hierarchy | 0 ps or better | setup -142.2 ps at the slow corner, hold -29.8 ps at the fast, run af; -326.1 ps and -12.5 ps in run ae; -1,342.9 ps and -124.9 ps in run x (open) | `make flat-sta`, `runs/rpe_top_route_9.rst`, `runs/rpe_top_route_8.rst` |
 | slice utilization | 50% | 60.3% (open) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
-| SLVT share | 25% at most | 6.0% (slice, final); 0% (top, run w) | `make check-targets`, runs w |
+| SLVT share | 25% at most | 6.0% (slice, final); 0% (top, run af) | `make check-targets`, runs w and af |
 | slice cells at synthesis | 52,000 planned | 44,922 | `runs/rpe_slice_final_3.rst` |
-| top cells at synthesis | 32,000 planned | 72,178 at the first synthesis, 66,945 at runs u and w (open) | `runs/rpe_top_place_1.rst`, `runs/rpe_top_route_3.rst` |
+| top cells at synthesis | 32,000 planned | 72,178 at the first synthesis, 66,945 at runs u and w, 67,154 in run af (open) | `runs/rpe_top_place_1.rst`, `runs/rpe_top_route_3.rst` |
 | scan chains | 3 per slice, 14 top | 2,522 each (slice, final); 2,102 to 2,103 (top, run w) | floorplan check, `runs/rpe_top_route_3.rst` |
 | channels | 12 um at most | spine 39.94 um, gaps 17.99 um (open) | `runs/rpe_top_place_3.rst`, `runs/rpe_top_route_5.rst` |
 | mutants, slice | 85% and 70% | 30 of 30, 19 of 20 | `signoff run --only mutants` |
@@ -128,15 +132,18 @@ Closed: the specification and review table, the full RTL with both benches,
 coverage and mutants in CI, constraints for every mode, the slice through
 GDS with `SIGNOFF PASS`, the top's placement within the placed slack
 target, its scan swap, stitch and order along the tree, its clock tree, a
-routed top with its GDS and a whole sign-off run, the top's grid within
-its drop share on the grid alone, the project's own checks (scan shift,
-four-state runs, targets, flat timing, early IR, UPF), and the RTL freeze.
+routed top built from the present RTL and flow with its GDS and a whole
+sign-off run that ends `SIGNOFF OPEN` (run af), the n-wells' taps, the
+top's grid within its drop share on the grid alone, the project's own
+checks (scan shift, targets, flat timing, early IR, UPF, and the four-state
+runs but the gates acceptance run), and the RTL freeze.
 Open: the slice's utilization and clock skew in the project's target
 check, and at the top the channel width, cell count, insertion delay and
-skew, setup, hold and slew, a complete detailed route, a whole sign-off of a top built
-from the present RTL and flow, the ECO's detailed route, and `make
-signoff` from a clean checkout. Each open item stands in
-`signoff/pending` with its figure.
+skew, setup, hold and slew, IR drop, a complete detailed route (the
+shorts at the slices' pins and M6 band), the ECO's detailed route, the
+four-state gates acceptance run, and `make signoff` as one command from an
+empty build folder. Each open item stands in `signoff/pending` with its
+figure.
 
 `runs/signoff.csv` holds the slice's main figures as written by
 `signoff run --record` on the slice of `runs/rpe_slice_final_3.rst` (run w).
