@@ -15,8 +15,9 @@
 # slice's sign-off and the checks that need only the synthesized or
 # floorplanned top beside the top's route. One after another, the steps
 # measured on a new machine (runs/rpe_top_route_9.rst) add up to more than
-# a session: 71 minutes for the slice, 36 for its sign-off, and the top's
-# route alone runs its whole schedule. The stages keep their content stamps,
+# a session: 71 minutes for the slice, 36 for its sign-off, two hours for
+# the top's route to round 16 and 71 minutes for its sign-off. The stages
+# keep their content stamps,
 # so on a build folder that matches the checkout the rebuild steps only
 # check them: empty build/ to rebuild.
 SIGNOFF_OUT     = build/signoff
@@ -53,8 +54,14 @@ so-slice-views: so-slice-gds
 so-slice-signoff: so-slice-views
 	$(call signoff_step,slice sign-off,signoff run signoff/rpe_slice.toml -j 3 --out $(SIGNOFF_OUT)/rpe_slice)
 
+# The top's detailed route ends after SIGNOFF_ROUTE_ROUNDS rounds rather
+# than the flow's whole schedule, so that the run ends within a session: in
+# run af round 16 came after two hours, with 293 violations left and still
+# falling by 10 to 70 a round (runs/rpe_top_route_9.rst).
+SIGNOFF_ROUTE_ROUNDS ?= 16
+
 so-top-gds: so-top-floorplan
-	$(call signoff_step,top to GDS,$(MAKE) top-finish TOP_NUM_CORES=12)
+	$(call signoff_step,top to GDS,$(MAKE) top-finish TOP_NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=$(SIGNOFF_ROUTE_ROUNDS))
 
 so-top-signoff: so-top-gds
 	$(call signoff_step,top sign-off,signoff run signoff/rpe_top.toml -j 12 --out $(SIGNOFF_OUT)/rpe_top)
