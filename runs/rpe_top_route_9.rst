@@ -58,7 +58,10 @@ From the empty build folder to the top's sign-off verdict took 5 hours
 (07:46 to 12:47 UTC), with the route cut short; the slice's sign-off and
 the checks that need only the synthesized or floorplanned top ran beside
 the top's stages. ``mk/signoff.mk`` now makes each step a target, so that
-``make -j4 signoff`` runs them side by side in the same way.
+``make -j4 signoff`` runs them side by side in the same way, and its top
+step ends the detailed route after 16 rounds (``SIGNOFF_ROUTE_ROUNDS``),
+where this run stood after two hours, so that one ``make -j4 signoff``
+from an empty build folder should fit a session; that has not been run.
 
 3. Four fixes to the top's flow
 ===============================
