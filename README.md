@@ -70,8 +70,9 @@ for the sign-off; they are shorts where the top's wires reach the slices'
 pins and M6 band. Its whole sign-off ends `SIGNOFF OPEN`, the first
 of a top whose every failure stands in `signoff/pending`: setup -142.2 ps
 at SS (run ae: -326.1 ps), hold -30.2 ps at FF, IR 2.28% on VDD, 4,241
-slew misses on routed nets, the route's shorts in routing, lvs and drc,
-and the cell count; equivalence, the RTL comparison, gate simulation,
+slew misses on routed nets, what the stopped route left (routing's
+shorts, one short in lvs, 29 M6 bends in drc), two TAP clock pins' slew at
+TT and the cell count; equivalence, the RTL comparison, gate simulation,
 crossings and the n-wells pass. The top is not signed off. The timing ECO on the
 routed top (`make top-eco`, runs/rpe_top_route_7.rst) repairs setup on
 estimates, but its detailed route does not work yet, so it is not part of
