@@ -79,15 +79,20 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
        four credits per slice return at each clamp release.
      - ``top:test=reset_core`` (core reset alone with slices on and off),
        ``top:test=reset_min`` and ``top:test=reset_sweep``, and the four-state
-       acceptance run of ``make fourstate`` (passes on the RTL and on the
-       synthesized netlists).
+       acceptance run of ``make fourstate``: it passes on the RTL and fails
+       on the synthesized netlists of run af (``runs/rpe_top_route_9.rst``,
+       a listed miss, ``fourstate/gates`` in ``signoff/pending``), where
+       the synthesized slice's stage fill address takes unknown bits after
+       power-up.
    * - R8
      - The top's registers do not fit the 12 um spine alone.
      - S
      - Narrows and packers also use the column gaps, the strips widen to about
        20 um, and each region has a cell-area limit. This was not enough: at
        12 um no placement with the bus repeaters was legal, and the spine is
-       now 20 um and the gaps 18 um (a miss against the 12 um target).
+       now 40 um and the gaps 18 um (a miss against the 12 um target): at
+       20 um and 30 um the spine overflowed global routing
+       (``runs/rpe_top_route_5.rst``).
      - The floorplan check in CI, and the placed area per region in
        ``runs/rpe_top_place_3.rst``.
    * - R9
@@ -126,7 +131,10 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
        2.18%, 3.46% and 2.75% (``runs/rpe_top_route_4.rst``, estimate);
        on the present grid, run ac's routed round-4 snapshot reads 2.27%
        on VDD and 1.97% on VSS, and no slice current reached VDD_EC in that
-       run (``runs/rpe_top_route_6.rst``, estimate, a run of some checks).
+       run (``runs/rpe_top_route_6.rst``, estimate, a run of some checks);
+       run af's whole sign-off reads 2.28% on VDD and 2.20% on VSS, both
+       misses, and passes VDD_EC (``runs/rpe_top_route_9.rst``,
+       estimate).
    * - R13
      - The clamp enable's paths were timed in no mode.
      - M
@@ -141,7 +149,11 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
        5.7 ps in run w (``runs/rpe_slice_final_3.rst``). The first routed
        top (run x, ``runs/rpe_top_route_4.rst``) misses shift hold by up to
        124.9 ps at FF, the worst on a scan stitch in ``u_ingress`` between
-       flip-flops whose clocks arrive 233 ps apart on the routed tree.
+       flip-flops whose clocks arrive 233 ps apart on the routed tree. Run
+       af's routed top misses hold by 30.2 ps at FF in ``func``; its one
+       scan path left misses by 8.8 ps, on ``scan_in``
+       (``runs/rpe_top_route_9.rst``, ``hold/rpe_top`` in
+       ``signoff/pending``).
    * - R15
      - Waiting for ``idle`` while clamped ended at once.
      - M
@@ -157,7 +169,9 @@ S, minor ones M. Bench runs are named as ``bench:RUN`` (slice bench) or
        and balances 32 taps and the slices' pins within 31 ps at SS
        (``runs/rpe_top_clock_1.rst``, ``runs/rpe_top_route_1.rst`` run u);
        on the routed top of run x the six slice pins lie within 93.4 ps,
-       and the insertion of 0.63 to 1.16 ns is open.
+       and on run af's within 37.7 ps (``make check-targets``,
+       ``runs/rpe_top_route_9.rst``); the top's insertion of 0.71 to
+       1.11 ns there is open.
 
 2. Cases of the second review
 =============================

@@ -209,7 +209,10 @@ entries enter the ``in_data`` pins.
 So the last violations are where the top's wires reach the slices' pins
 and cross their M6 band, against the abstract's obstructions; the slice's
 abstract (``flow/scripts/write_views.tcl``) is where a fix would start.
-This was read from the report, and not traced further.
+This was read from the report, and not traced further. Read again in
+each slice's own frame, the markers stand away from the pins and outside
+the bands, and the cause is the gaps' vertical room
+(``runs/rpe_top_route_10.rst``, section 5).
 
 5.4 Finish and the project's own checks
 ---------------------------------------

@@ -110,4 +110,13 @@ rpe_top_route_9 af     rpe_top    clock tree  -83.1    -1070     -5.3      --   
 rpe_top_route_9 af     rpe_top    global rt   --       --        --        1,261        --       --          --
 rpe_top_route_9 af     rpe_top    det. route  --       --        --        --           293      --          --
 rpe_top_route_9 af     rpe_top    sign-off    -142.2   -5603     -30.2     --           --       --          --
+rpe_top_route_10 ag    rpe_slice  final       -7.8     -90       --        0            0        --          --
+rpe_top_route_10 ag    rpe_slice  sign-off    +22.8    0         +5.7      --           0        --          --
+rpe_top_route_10 ag    rpe_top    clock tree  -83.1    -1070     -5.3      --           --       --          --
+rpe_top_route_10 ag    rpe_top    global rt   --       --        --        1,261        --       --          --
+rpe_top_route_10 ag    rpe_top    det. route  --       --        --        --           293      --          --
+rpe_top_route_10 ag    rpe_top    sign-off    -142.2   -5603     -30.2     --           --       --          --
+rpe_top_route_10 s2    rpe_top    global rt   --       --        --        926          --       --          --
+rpe_top_route_10 s1    rpe_top    global rt   --       --        --        748          --       --          --
+rpe_top_route_10 s0    rpe_top    global rt   --       --        --        623          --       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

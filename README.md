@@ -66,8 +66,11 @@ a design repair of the nets that the flow's case analysis holds
 out as run w and signs off again (`SIGNOFF PASS`). The top's tree stage
 read -83.1 ps, its global route 1,261 overflows, and its detailed route
 fell to 293 violations after round 16, still falling, when it was stopped
-for the sign-off; they are shorts where the top's wires reach the slices'
-pins and M6 band. Its whole sign-off ends `SIGNOFF OPEN`, the first
+for the sign-off; they are shorts at the slices' east and west edges beside
+the column gaps, away from the pins and outside the bands, where the gaps'
+vertical room beside the narrows runs out (runs/rpe_top_route_10.rst,
+section 5: with one VSS M7 strap left in each gap, a trial's global route
+fell from 1,261 to 748 overflows at the same early drop). Its whole sign-off ends `SIGNOFF OPEN`, the first
 of a top whose every failure stands in `signoff/pending`: setup -142.2 ps
 at SS (run ae: -326.1 ps), hold -30.2 ps at FF, IR 2.28% on VDD, 4,241
 slew misses on routed nets, what the stopped route left (routing's
@@ -87,10 +90,14 @@ commit, with the top's die of 760 x 373.7 um and core of
 160.38 um and core of (1.08, 1.08) to (224.10, 159.30) um. Later RTL
 changes need a reason from a report, a review or a failing test. The last change before it, the clock-gate enable
 of the egress skid register, came from the placed timing of run y
-(runs/rpe_top_route_5.rst). `make signoff` has not yet run as one
-command from a clean checkout: in run af its steps were run by hand from
-an empty build folder, with the times in runs/rpe_top_route_9.rst, and the
-target now runs its steps side by side under `make -j4 signoff`.
+(runs/rpe_top_route_5.rst). `make -j4 signoff` has run as one
+command on a clean clone of commit f91199c with an empty build folder
+(run ag, runs/rpe_top_route_10.rst): it rebuilt both levels to GDS, ran
+`signoff run` on both and the project's checks in 4 h 34 min, and every figure came
+out as in run af: the slice `SIGNOFF PASS`, the top `SIGNOFF OPEN` with
+the same open items, and the target itself fails on its four steps with
+listed misses (flat timing, four-state, and the target check at both
+levels).
 
 The table gives each target against the measured result and the run that gave
 it. Slack figures rest on the typical-only SRAM view and are estimates.
@@ -116,8 +123,8 @@ it. Slack figures rest on the typical-only SRAM view and are estimates.
 | scan shift through every chain | pass | pass: slice 3 chains over 7,566 flip-flops, top 32 chains over 74,865, on the finished levels of run af | `make scan-shift-levels`, doc/test.rst, `runs/rpe_top_route_9.rst` |
 | top placed WNS, SS, OCV | -47 ps or better | -32.2 ps (TNS -37.5 ps) on the 40 um spine (trial C) and -10.6 ps (TNS -81.5 ps) on the 30 um spine (run aa), on ideal clocks with the M5 wire estimate; -57.7 ps in run z, on the scan_in[21] wire that only shift uses, whose setup the flow SDC now leaves out | `runs/rpe_top_route_5.rst`, trial C and run aa (placement) |
 | top clock tree | balanced trunk from the south pin | 6 slice pins within 37.7 ps, insertion 0.71 to 1.11 ns and skew 405.2 ps at the flip-flops on the finished top of run af (open against 470.5 ps and 94.1 ps); 31.5 ps, 0.70 to 1.11 ns and 407.7 ps in run ae | `make check-targets`, `runs/rpe_top_route_9.rst`, `runs/rpe_top_route_8.rst` |
-| top global route | no overflow | 1,261 overflows in run af (M6 567, M7 517); 1,470 overflows with the configuration unit in spine 0 (trial F, run ad), 84 upright at the west mouth; 2,150 at a density of 0.40 in run ac; 13,142 on the 30 um spine (run z) (open) | `runs/rpe_top_route_9.rst`, `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_5.rst` |
-| top detailed route | no violation | 293 violations after round 16 of run af, still falling when stopped, most of them shorts at the slices' pins and M6 band; 44,815 violations after round 0 of run ae (round 1 killed for memory); 5,416 after round 1 of run ad (stopped there); 2,107 after round 7 of run ac (8,296 after round 1); 21,131 after two rounds on the 30 um spine (run x) (open) | `runs/rpe_top_route_9.rst`, `runs/rpe_top_route_8.rst`, `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_6.rst` |
+| top global route | no overflow | 1,261 overflows in runs af and ag (M6 567, M7 517); 748 in a trial on run af's tree with one VSS M7 strap left in each gap (ag-s1, `runs/rpe_top_route_10.rst`); 1,470 overflows with the configuration unit in spine 0 (trial F, run ad), 84 upright at the west mouth; 2,150 at a density of 0.40 in run ac; 13,142 on the 30 um spine (run z) (open) | `runs/rpe_top_route_9.rst`, `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_5.rst` |
+| top detailed route | no violation | 293 violations after round 16 of run af and again of run ag (`make signoff`'s 16 rounds), still falling, all of them at the slices' east and west edges beside the gaps, outside the bands (`runs/rpe_top_route_10.rst`); 44,815 violations after round 0 of run ae (round 1 killed for memory); 5,416 after round 1 of run ad (stopped there); 2,107 after round 7 of run ac (8,296 after round 1); 21,131 after two rounds on the 30 um spine (run x) (open) | `runs/rpe_top_route_9.rst`, `runs/rpe_top_route_8.rst`, `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_6.rst` |
 | top setup and hold, every mode and corner | 0 ps or better | setup -142.2 ps at SS (169 endpoints in func, TNS -5.60 ns), hold -30.2 ps at FF (122 endpoints) in run af's sign-off (`runs/rpe_top_route_9.rst`); setup -326.1 ps at SS (397 endpoints in func), hold -28.6 ps at FF on run ae, from its unfinished sign-off's slack check (`runs/rpe_top_route_8.rst`); setup -316.8 ps at SS (382 endpoints in func), hold -30.2 ps at FF on run ad, from its unfinished sign-off's timing reports; -542.4 ps and -27.3 ps on run ac's round-4 snapshot; -776.6 ps and -124.9 ps in run x's whole sign-off (open) | `runs/rpe_top_route_7.rst`, `runs/rpe_top_route_6.rst`, `runs/rpe_top_route_4.rst` |
 | flat timing across the hierarchy | 0 ps or better | setup -142.2 ps at the slow corner, hold -29.8 ps at the fast, run af; -326.1 ps and -12.5 ps in run ae; -1,342.9 ps and -124.9 ps in run x (open) | `make flat-sta`, `runs/rpe_top_route_9.rst`, `runs/rpe_top_route_8.rst` |
 | slice utilization | 50% | 60.3% (open) | `runs/rpe_slice_final_3.rst`, run w (sign-off) |
@@ -137,13 +144,13 @@ routed top built from the present RTL and flow with its GDS and a whole
 sign-off run that ends `SIGNOFF OPEN` (run af), the n-wells' taps, the
 top's grid within its drop share on the grid alone, the project's own
 checks (scan shift, targets, flat timing, early IR, UPF, and the four-state
-runs but the gates acceptance run), and the RTL freeze.
+runs but the gates acceptance run), `make -j4 signoff` as one command from
+an empty build folder (run ag), and the RTL freeze.
 Open: the slice's utilization and clock skew in the project's target
 check, and at the top the channel width, cell count, insertion delay and
 skew, setup, hold and slew, IR drop, a complete detailed route (the
 shorts at the slices' pins and M6 band), the ECO's detailed route, the
-four-state gates acceptance run, and `make signoff` as one command from an
-empty build folder. Each open item stands in `signoff/pending` with its
+four-state gates acceptance run. Each open item stands in `signoff/pending` with its
 figure.
 
 `runs/signoff.csv` holds the slice's main figures as written by
@@ -184,7 +191,7 @@ Other targets:
 | `make top-route-resume` | the top's detailed route, on from the router's newest snapshot after a stop (`DETAILED_ROUTE_END_ITERATION=0` takes the snapshot as it is) |
 | `make top-eco` | the timing ECO on the routed top: extraction, repair against the functional mode, legalization of the changed cells and a detailed route of their nets (`TOP_ECO_END_ITER` rounds), written as `5_4_eco.odb`; not yet part of the chain, since its detailed route did not work on run ad (`runs/rpe_top_route_7.rst`); `make eco` runs it on a level's own settings |
 | `make ... DRY=1` | which stages of a target would run again, with nothing changed |
-| `make -j4 signoff` | both levels rebuilt to GDS, `signoff run` on both, and the project's own checks, each step a target, so that the slice's sign-off and the checks that need only the top's synthesis or floorplan run beside the top's route, which ends after `SIGNOFF_ROUTE_ROUNDS` (16) rounds; a summary in `build/signoff/summary.txt` (on a build folder that matches the checkout, the rebuild steps only check their stamps: empty `build/` to rebuild) |
+| `make -j4 signoff` | both levels rebuilt to GDS, `signoff run` on both, and the project's own checks, each step a target, so that the slice's sign-off and the checks that need only the top's synthesis or floorplan run beside the top's route, which ends after `SIGNOFF_ROUTE_ROUNDS` (16) rounds; a summary in `build/signoff/summary.txt` (4 h 34 min from an empty build folder in run ag, `runs/rpe_top_route_10.rst`) (on a build folder that matches the checkout, the rebuild steps only check their stamps: empty `build/` to rebuild) |
 | `make scan-shift BLOCK=...` | scan shift simulation through every chain |
 | `make fourstate` | the four-state acceptance and control simulations (Icarus) |
 | `make check-targets BLOCK=...`, `make flat-sta` | targets that sign-off does not measure, and flat timing across the hierarchy |
