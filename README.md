@@ -149,9 +149,9 @@ an empty build folder (run ag), and the RTL freeze.
 Open: the slice's utilization and clock skew in the project's target
 check, and at the top the channel width, cell count, insertion delay and
 skew, setup, hold and slew, IR drop, a complete detailed route (the
-shorts at the slices' pins and M6 band), the ECO's detailed route, the
-four-state gates acceptance run. Each open item stands in `signoff/pending` with its
-figure.
+shorts at the slices' east and west edges beside the gaps), the ECO's
+detailed route, and the four-state gates acceptance run. Each open item
+stands in `signoff/pending` with its figure.
 
 `runs/signoff.csv` holds the slice's main figures as written by
 `signoff run --record` on the slice of `runs/rpe_slice_final_3.rst` (run w).
