@@ -122,7 +122,7 @@ Specification, H2CData PDU). The header fields are these.
 Byte    Size   Field       Required value
 ======  =====  ==========  =====================================================
 0       1      PDU-Type    0x06
-1       1      FLAGS       bit 1 (DDGSTF) set; bit 0 (HDGSTF) may be set
+1       1      FLAGS       bit 1 (DDGSTF) set, and the other bits are ignored
 2       1      HLEN        24
 3       1      PDO         multiple of 16, from 32 to 240
 4       4      PLEN        PDO + DATAL + 4, and equal to the packet's length
@@ -164,6 +164,9 @@ slot aborted after the header arrived    verdict as by the digest, data dropped
 packet shorter than 32 bytes             verdict fail with TTAG and DATAO 0
 =======================================  =======================================
 
+A PDU's TTAG is looked up in the cycle after its second sub-beat is at the
+slice pins, and its header has arrived from then on.
+
 The verdict's TTAG and DATAO are the header's fields, with DATAO bits 15:0.
 
 4. Configuration packets
@@ -190,7 +193,8 @@ others    reserved      ignored
 beats in arrival order. A command to the top may wait (section 7), and later
 commands wait behind it. The configuration credit of a beat returns only after
 every command of that beat has taken effect: a slice write has been applied in
-every slice that it targets, and a power register write has completed the
+every slice that it targets, or lost in a slice that is in reset or MBIST
+(section 6.3), and a power register write has completed the
 steps of section 7. A PDU that depends on a configuration write is sent only
 after the credit of the beat that holds the write has returned. A PDU sent
 earlier may meet the old value.
@@ -333,7 +337,8 @@ The input, drain and verdict ports follow one rule. A transfer takes place in
 every cycle in which valid is 1 at the receiver's pins, whatever the state of
 ready. Ready is an advance stop. When ready falls at the pins in cycle ``r``,
 the sender may still present a beat in cycles ``r`` and ``r + 1``, and presents
-none from cycle ``r + 2`` until ready has been 1 at the pins. The receiver
+none from cycle ``r + 2`` until the first cycle in which ready is 1 at the pins
+again, in which it may present a beat. The receiver
 therefore lowers ready while it still has room for three more beats: the two
 that may follow and the one that its own output register adds. Each receiver
 reserves these entries.
@@ -347,8 +352,11 @@ verdict    slice, top        3 in the top's verdict buffer
 =========  ================  ==========================================
 
 ``in_ready`` is 0 while the slice is in reset, while MBIST runs, and until the
-slice has cleared its slot table after either. ``in_keep`` is contiguous from
-byte 0 and not zero. ``in_last`` marks the last non-empty sub-beat of a PDU.
+slice has cleared its slot table after either. ``in_ready``, ``drn_valid`` and
+``vrd_valid`` are 0 from the fourth rising edge of ``clk`` that samples
+``rst_n`` at 0. ``in_keep`` is all ones on every sub-beat but the last of a PDU,
+where it is contiguous from byte 0 and not zero. ``in_last`` marks the last
+non-empty sub-beat of a PDU.
 
 6.3 Configuration
 -----------------
@@ -370,7 +378,7 @@ CLAMP holds every slice output at its clamp value, given in section 8.
 SLICE_RESET holds every slice in reset. Both reset to 1 on ``rst_n``, so after
 reset the slices are clamped and in reset. ``scan_mode`` = 1 releases the clamp
 while it is 1, so that scan shift reaches the slice chains. It does not change
-the register.
+the register and returns no credits.
 
 7.2 Writes
 ----------
@@ -513,6 +521,8 @@ DROP_COUNT   0b1010  32      bits 15:0 beats with destination 6, 31:16 beats for
 BYPASS       0b1111  1       bypass, also every unlisted code
 ===========  ======  ======  ========================================================
 
+A DR scan of MBIST_CTRL captures its present value.
+
 The IDCODE value is 0x1E0C0001 by default, a parameter of ``rpe_tap`` that the
 integrator sets. The data registers shift least significant bit first. TDO
 changes on the falling edge of ``tck``.
@@ -527,7 +537,7 @@ a checkerboard. ``mbist_done`` rises at the end and stays 1, and
 Q banks) read a wrong value. A fail bit is 0 until its SRAM first reads a wrong
 value and stays 1 from then on, in every cycle of the run and not only at the
 end. Clearing bit ``s`` ends MBIST, clears done and fail, and clears the
-slice's slot table and parity. ``in_ready`` is 0 from the start of MBIST until
+slice's slot table and parity, and leaves COEF as they are. ``in_ready`` is 0 from the start of MBIST until
 that clear is done. Traffic to a slice in MBIST is held back by ``in_ready``,
 and an open stripe is lost, so MBIST is run with the slice quiet. The MBIST
 request, done and fail cross between ``tck`` and ``clk`` as levels through
