@@ -188,12 +188,16 @@ Mode          Held
 ``func``      ``scan_en`` 0, ``scan_mode`` 0, MBIST select 0, clamp enable
               free so that its paths are timed
 ``func_off``  as ``func``, clamp enable 1, so slice outputs are constant
-``shift``     ``scan_en`` 1, ``scan_mode`` 1, clamp enable 0
+``shift``     ``scan_mode`` 1, clamp enable 0, ``scan_en`` free
 ``mbist``     ``scan_en`` 0, ``scan_mode`` 0, clamp enable 0, MBIST select 1
 ============  =============================================================
 
-The flow's own constraints leave ``scan_en`` free, so that shift paths
-through clock gates get hold repair. Sign-off's modes hold it.
+Every clock gate takes ``scan_en`` on its SE pin, and OpenSTA passes no clock
+through an ICG cell whose SE pin is held at 1. The shift mode therefore leaves
+``scan_en`` free, so that the registers behind the clock gates keep their
+clocks, and it times the shift and capture paths together. The flow's own
+constraints leave ``scan_en`` free too, so that shift paths through clock gates
+get hold repair.
 
 5. Switched domain
 ==================

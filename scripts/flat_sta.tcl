@@ -151,14 +151,6 @@ set_false_path -hold -from [get_clocks tck] -through [get_pins u_slice*/mbist_st
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# OpenSTA passes no rising edge through an ICG whose test enable is held at
-# 1, which would leave the gated registers untimed in shift. scan_en is freed
-# there, so every register is clocked and the capture paths are timed at the
-# shift period as well.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # The slice's MBIST select is held in each copy, as the slice's own modes
 # hold it: idle in the functional modes, running in mbist. In shift the
 # select is left free, as in the slice's shift mode.

@@ -6,8 +6,9 @@
 # The floorplan writes the M9 feed points under each bump pad to
 # results/bumps.toml. This script replaces the [power] section at the end of
 # signoff/rpe_top.toml with them, five points a line, so that sign-off feeds
-# each rail at the bumps that the floorplan drew. The section it writes is
-# generated, and says so.
+# each rail at the bumps that the floorplan drew. The keys written by hand
+# above the generated note, such as the workload, are kept. The points are
+# generated, and say so.
 #
 #   python3 scripts/power_sources.py build/rpe_top/results/bumps.toml signoff/rpe_top.toml
 
@@ -39,8 +40,10 @@ def main():
     text = open(config_path).read()
     if text.count("\n" + HEADER + "\n") != 1:
         sys.exit(f"{config_path}: no single {HEADER} section")
-    head = text.split("\n" + HEADER + "\n")[0] + "\n"
-    body = HEADER + "\n" + NOTE + "".join(points(rail, sources[rail]) for rail in ("VDD", "VDD_EC", "VSS"))
+    head, section = text.split("\n" + HEADER + "\n")
+    kept = section.split(NOTE)[0] if NOTE in section else ""
+    body = HEADER + "\n" + kept + NOTE + "".join(points(rail, sources[rail]) for rail in ("VDD", "VDD_EC", "VSS"))
+    head += "\n"
     with open(config_path, "w") as stream:
         stream.write(head + body)
     tomllib.loads(head + body)

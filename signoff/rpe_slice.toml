@@ -42,6 +42,16 @@ driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5.0
 
 # ============================================================================
+# Power
+# ============================================================================
+# Full rate at k = 2, where the drain runs in nearly every cycle, from the
+# first drain to the last verdict.
+[power]
+workload = "test=rate_k2"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 [[crossing]]

@@ -881,6 +881,14 @@ module rpe_slice_tb;
 
     drain_period = mean_interval(drain_start_cycles, skip);
     $display("drain period %0.1f cycles per stripe", drain_period);
+
+    // Power window, from the first drain to the last verdict
+    if (drain_start_cycles.size() == 0 || verdict_cycles.size() == 0) begin
+      fail("no drain or verdict to bound the power window");
+    end else begin
+      $display("FIGURE power_from_ns %0d", $rtoi(real'(drain_start_cycles[0]) * period_ns));
+      $display("FIGURE power_to_ns %0d", $rtoi(real'(verdict_cycles[$]) * period_ns));
+    end
     if (k == 1 && (drain_period < 0.0 || drain_period > 2.0 * WORDS)) begin
       fail($sformatf("drain takes %0.1f cycles per stripe against %0d", drain_period, 2 * WORDS));
     end

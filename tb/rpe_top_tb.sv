@@ -259,6 +259,7 @@ module rpe_top_tb;
   bit     measure_line;
   longint line_first_cycle;
   longint line_last_cycle;
+  longint line_drain_cycle[SLICES];
   longint line_bytes;
   longint line_data_bytes;
 
@@ -695,6 +696,9 @@ module rpe_top_tb;
     beat.user = egr_tuser;
     rx_queue[s].push_back(beat);
     egress_beats[s]++;
+    if (measure_line && line_drain_cycle[s] < 0) begin
+      line_drain_cycle[s] = cycle;
+    end
     if (record_egress_order) begin
       egress_order.push_back(s);
     end
@@ -1528,6 +1532,7 @@ module rpe_top_tb;
     real  pdu_cycles;
     real  line_rate;
     real  line_data_rate;
+    longint power_from;
     logic [63:0] commands[$];
     int   id;
     int   beats;
@@ -1557,6 +1562,7 @@ module rpe_top_tb;
     id = queue_config(commands);
     wait_config(id);
     line_first_cycle = -1;
+    line_drain_cycle = '{default: -1};
     line_bytes = 0;
     line_data_bytes = 0;
     measure_line = 1'b1;
@@ -1571,6 +1577,22 @@ module rpe_top_tb;
     line_data_rate = real'(line_data_bytes) / real'(line_last_cycle - line_first_cycle + 1);
     $display("FIGURE line_bytes_per_cycle %0.2f", line_rate);
     $display("FIGURE line_data_bytes_per_cycle %0.2f", line_data_rate);
+
+    // Power window, from the first parity beat of the last slice to drain
+    // until the last ingress beat
+    power_from = line_first_cycle;
+    foreach (line_drain_cycle[s]) begin
+      if (line_drain_cycle[s] < 0) begin
+        fail($sformatf("slice %0d sent no parity in the line-rate phase", s));
+      end else if (line_drain_cycle[s] > power_from) begin
+        power_from = line_drain_cycle[s];
+      end
+    end
+    if (power_from >= line_last_cycle) begin
+      fail("no steady line-rate window with every slice draining");
+    end
+    $display("FIGURE power_from_ns %0d", $rtoi(real'(power_from) * period_ns));
+    $display("FIGURE power_to_ns %0d", $rtoi(real'(line_last_cycle) * period_ns));
     if (pdu_cycles > 272.0) begin
       fail($sformatf("pdu_cycles %0.1f above 272", pdu_cycles));
     end
