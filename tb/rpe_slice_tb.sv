@@ -62,7 +62,13 @@ module rpe_slice_tb;
   logic [9:0]   mbist_fail;
   logic [2:0]   scan_out;
 
+`ifdef RPE_SLICE_LANES8
+  rpe_slice #(
+    .LANES (8)
+  ) dut (
+`else
   rpe_slice dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (in_valid),

@@ -29,9 +29,15 @@ RX_FILES := $(ROOT)/tests/unit/rpe_rx_tb.sv \
             $(ROOT)/tests/unit/top/cells/ICGx1_ASAP7_75t_R.sv \
             $(ROOT)/rtl/rpe_clock_gate.sv
 
-.PHONY: all parity drain gf_mul rx rx-case lint
+SLICE_FILES := $(addprefix $(ROOT)/,rtl/rpe_sram.sv rtl/rpe_clock_gate.sv rtl/rpe_sync.sv \
+                 rtl/rpe_crc32c.sv rtl/rpe_rx.sv rtl/rpe_stage.sv rtl/rpe_gf_mul.sv \
+                 rtl/rpe_slots.sv rtl/rpe_parity.sv rtl/rpe_drain.sv rtl/rpe_mbist.sv \
+                 rtl/rpe_slice.sv sim/fakeram_256x128.sv tests/unit/top/cells/ICGx1_ASAP7_75t_R.sv \
+                 tb/rpe_model_pkg.sv tb/rpe_slice_tb.sv)
 
-all: lint gf_mul parity drain rx rx-case
+.PHONY: all parity drain gf_mul rx rx-case lanes8 lint
+
+all: lint gf_mul parity drain rx rx-case lanes8
 
 # Lint
 lint:
@@ -87,3 +93,14 @@ rx-case: $(ROOT)/tests/cases/rx_digest_wide_lane.patch $(RX_FILES) $(ROOT)/rtl/r
 	iverilog -g2012 -o $(BUILD)/rx_case/rpe_rx_tb.vvp $(RX_FILES) $(BUILD)/rx_case/rtl/rpe_rx.sv
 	vvp -n $(BUILD)/rx_case/rpe_rx_tb.vvp > $(BUILD)/rx_case/rpe_rx_tb.log
 	grep -q '^FAIL rpe_rx_tb' $(BUILD)/rx_case/rpe_rx_tb.log
+
+# Slice bench at 8 lanes, drain-bound rate at k = 1
+lanes8: $(BUILD)/rpe_slice_tb_8/rpe_slice_tb
+	cd $(ROOT) && $< +test=rate_k1 +period_ns=0.941 | tee $(BUILD)/rpe_slice_tb_8.log
+	grep -v '^- ' $(BUILD)/rpe_slice_tb_8.log | tail -n 1 | grep -q '^BENCH PASS'
+	grep -q '^FIGURE pdu_cycles_k1 512$$' $(BUILD)/rpe_slice_tb_8.log
+
+$(BUILD)/rpe_slice_tb_8/rpe_slice_tb: $(SLICE_FILES)
+	mkdir -p $(BUILD)/rpe_slice_tb_8
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -DRPE_SLICE_LANES8 \
+	  --top-module rpe_slice_tb -Mdir $(BUILD)/rpe_slice_tb_8 -o rpe_slice_tb $(SLICE_FILES)
