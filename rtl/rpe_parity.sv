@@ -86,45 +86,102 @@ module rpe_parity (
   // ==========================================================================
 
   // An update reads banks b and 4 + b and writes the same pair three cycles
-  // later. Write-backs go first, then updates, then drain reads. An update
+  // later. Write-backs go first, then drain reads, then updates. An update
   // whose read meets the write of its own word (distance 3) waits here a
   // cycle and then reads the written word, so no distance-3 bypass exists.
   logic [1:0] upd_bank;
   logic [1:0] write_bank;
   logic [2:0] drain_bank;
-  logic [2:0] drain_wait;
-  logic       drain_forced;
+  logic       upd_read;
   logic       upd_blocked;
   logic       upd_issue;
+  logic       drain_refused;
 
   assign upd_bank = upd_word[1:0];
   assign write_bank = s3_word[1:0];
   assign drain_bank = {dr_parity, dr_word[1:0]};
-  assign drain_forced = drain_wait == 3'd7;
+  assign drain_refused = s3_live && write_bank == drain_bank[1:0];
 
-  // A stream of updates that starts while the drain streams joins it in
-  // phase: its first read waits while it would take the drain's bank, or
-  // while its write-back three cycles later would meet the drain there.
-  // Once running, both use disjoint banks every cycle and neither waits, so
-  // the drain keeps its full rate when it bounds the slice (k = 1).
-  logic upd_joins_drain;
+  // Drain bank at an update's write-back
+  // While dr_req stays 1 the drain takes the next bank in every cycle that no
+  // write-back holds, and stages 3, 2 and 1 hold the write-backs of the next
+  // three cycles, so its bank at an update's write-back is known at issue.
+  // The offsets are worked out for a drain read granted now and for one
+  // refused, so that the late stage 3 compare only selects.
+  logic [1:0] upd_offset;
+  logic [1:0] s2_offset;
+  logic [1:0] s1_offset;
+  logic       s2_meets_granted;
+  logic       s1_meets_granted;
+  logic       s2_meets_refused;
+  logic       s1_meets_refused;
+  logic       write_meets_granted;
+  logic       write_meets_refused;
+  logic       write_meets_drain;
 
-  assign upd_joins_drain = !s1_valid && dr_req && (upd_bank == drain_bank[1:0] || upd_bank == drain_bank[1:0] - 2'd1);
-  assign upd_blocked = (s3_live && write_bank == upd_bank) || (drain_forced && dr_req && drain_bank[1:0] == upd_bank) || upd_joins_drain;
+  assign upd_offset = upd_bank - drain_bank[1:0];
+  assign s2_offset = s2_word[1:0] - drain_bank[1:0];
+  assign s1_offset = s1_word[1:0] - drain_bank[1:0];
+
+  assign s2_meets_granted = s2_valid && s2_offset == 2'd1;
+  assign s1_meets_granted = s1_valid && s1_offset == (s2_meets_granted ? 2'd1 : 2'd2);
+  assign write_meets_granted = upd_offset == 2'd3 - {1'b0, s2_meets_granted} - {1'b0, s1_meets_granted};
+
+  assign s2_meets_refused = s2_valid && s2_offset == 2'd0;
+  assign s1_meets_refused = s1_valid && s1_offset == (s2_meets_refused ? 2'd0 : 2'd1);
+  assign write_meets_refused = upd_offset == 2'd2 - {1'b0, s2_meets_refused} - {1'b0, s1_meets_refused};
+
+  assign write_meets_drain = drain_refused ? write_meets_refused : write_meets_granted;
+
+  // An update waits while its read would take the drain's bank or its
+  // write-back would meet the drain, so a drain read is refused only by
+  // write-backs already in flight when dr_req rises, and a running drain
+  // gets every cycle. The drain waits only for write-backs, which never wait,
+  // so it always moves on and no update waits on it for long.
+  assign upd_blocked = (s3_live && write_bank == upd_bank)
+                    || (dr_req && write_meets_drain)
+                    || (dr_req && upd_read && upd_offset == 2'd0);
   // The generation check stays off the bank select path: a dead update still
   // takes its read cycle, and stage 1 never sees it as valid.
   assign upd_issue = upd_valid && !upd_blocked;
   assign upd_ready = !upd_valid || !upd_blocked;
-  assign dr_grant = dr_req && !(s3_live && write_bank == drain_bank[1:0]) && !(upd_issue && upd_bank == drain_bank[1:0]);
+  assign dr_grant = dr_req && !drain_refused;
 
-  // A drain read that has waited seven cycles takes the bank from an update
+  // First writes without a read
+  // A first write takes zero for the bank's word and needs no read, which
+  // leaves the bank to the drain. Its map bit is looked up a cycle ahead, for
+  // the word held in the update register and for the next word of the
+  // stream, with that cycle's write-back added, to keep the lookup off the
+  // arbiter's path.
+  logic [15:0] map_group;
+  logic [15:0] map_group_ahead;
+  logic        here_first;
+  logic        ahead_first;
+  logic        upd_held;
+  logic        first_known;
+  logic [1:0]  first_slot;
+  logic [7:0]  first_word;
+
+  assign map_group = map_bits[upd_slot][upd_word[7:4] * 16 +: 16];
+  assign map_group_ahead = {map_bits[upd_slot][4'(upd_word[7:4] + 4'd1) * 16], map_group[15:1]};
+  assign here_first = !map_group[upd_word[3:0]] && !(s3_valid && s3_slot == upd_slot && s3_word == upd_word);
+  assign ahead_first = !map_group_ahead[upd_word[3:0]] && !(s3_valid && s3_slot == upd_slot && s3_word == upd_word + 8'd1);
+  assign upd_held = upd_valid && upd_blocked;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !dr_req || dr_grant) begin
-      drain_wait <= 3'd0;
-    end else if (!drain_forced) begin
-      drain_wait <= drain_wait + 3'd1;
+    if (!rst_n) begin
+      first_known <= 1'b0;
+    end else begin
+      first_known <= upd_held ? here_first : ahead_first;
     end
   end
+
+  always_ff @(posedge clk) begin
+    first_slot <= upd_slot;
+    first_word <= upd_held ? upd_word : upd_word + 8'd1;
+  end
+
+  assign upd_read = !(first_known && upd_slot == first_slot && upd_word == first_word);
 
   // Bank ports
   always_comb begin
@@ -133,16 +190,16 @@ module rpe_parity (
       logic update_here;
       logic drain_here;
       write_here = s3_live && write_bank == b[1:0];
-      update_here = upd_issue && upd_bank == b[1:0];
+      update_here = upd_issue && upd_read && upd_bank == b[1:0];
       drain_here = dr_grant && drain_bank == b[2:0];
       bank_ce[b] = write_here || update_here || drain_here;
       bank_we[b] = write_here;
       if (write_here) begin
         bank_addr[b] = {s3_slot, s3_word[7:2]};
-      end else if (update_here) begin
-        bank_addr[b] = {upd_slot, upd_word[7:2]};
-      end else begin
+      end else if (drain_here) begin
         bank_addr[b] = {dr_slot, dr_word[7:2]};
+      end else begin
+        bank_addr[b] = {upd_slot, upd_word[7:2]};
       end
       bank_wd[b] = b < 4 ? s3_result_p : s3_result_q;
     end
@@ -171,7 +228,7 @@ module rpe_parity (
     s1_bytes <= upd_bytes;
     s1_prod_p <= upd_p;
     s1_prod_q <= upd_q;
-    s1_map_group <= map_bits[upd_slot][upd_word[7:4] * 16 +: 16];
+    s1_map_group <= map_group;
   end
 
   // ==========================================================================

@@ -95,6 +95,12 @@ module rpe_parity_tb;
   int forward_2 = 0;
   int grant_cycle [$];
 
+  // Update pacing: a word comes at least update_spacing cycles after the one
+  // before it, and one cycle after that one was taken, as from rpe_gf_mul
+  int update_spacing = 1;
+  int update_gap_pct = 0;
+  int update_next = 0;
+
   // ==========================================================================
   // Drivers and monitors
   // ==========================================================================
@@ -119,9 +125,13 @@ module rpe_parity_tb;
         update_stalls <= update_stalls + 1;
       end
       if (!upd_valid || upd_ready) begin
-        if (update_queue.size() > 0) begin
+        if (update_queue.size() > 0 && cycle + 1 >= update_next) begin
           update_t item;
           item = update_queue.pop_front();
+          update_next = cycle + 1 + update_spacing;
+          if ($urandom_range(99) < update_gap_pct) begin
+            update_next += $urandom_range(3, 1);
+          end
           upd_valid <= 1'b1;
           upd_slot <= item.slot;
           upd_gen <= item.gen;
@@ -446,7 +456,7 @@ module rpe_parity_tb;
     check_slot(1);
     report("stream and drain start together");
 
-    // An update stream that holds one bank forces the drain in
+    // An update stream that holds one bank does not hold up the drain
     read_wait_max = 0;
     // Banks 0, 1, 0, 2, 0, 3 ... issue every cycle and keep bank 0 busy with
     // a read or a write in each one
@@ -463,12 +473,81 @@ module rpe_parity_tb;
     end
     wait_quiet();
     $display("longest drain wait under one-bank update stream: %0d cycles", read_wait_max);
-    if (read_wait_max < 7 || read_wait_max > 11) begin
-      $error("drain read starved");
+    if (read_wait_max > 3) begin
+      $error("drain read held up by updates");
       errors++;
     end
     check_slot(0);
-    report("forced drain");
+    report("one-bank stream and drain");
+
+    // Drain against one update every two cycles, as from 8 lanes. First
+    // writes need no read and keep their rate, and later writes still get
+    // through. The drain starts first and loses at most three cycles, to the
+    // write-backs in flight when it starts.
+    for (int pass = 0; pass < 2; pass++) begin
+      string kind;
+      kind = pass == 0 ? "first writes" : "rewrites";
+      if (pass == 0) begin
+        abort_slot(1);
+      end
+      update_spacing = 2;
+      update_stalls = 0;
+      cycles = cycle;
+      for (int w = 0; w < 256; w++) begin
+        push_update(1, w);
+      end
+      repeat (20 + $urandom_range(3)) @(posedge clk);
+      read_wait_total = 0;
+      for (int w = 0; w < 256; w++) begin
+        push_read(2, 0, w);
+      end
+      for (int w = 0; w < 256; w++) begin
+        push_read(2, 1, w);
+      end
+      while (update_queue.size() > 0 || upd_valid) begin
+        @(posedge clk);
+      end
+      cycles = cycle - cycles;
+      wait_quiet();
+      update_spacing = 1;
+      $display("drain with updates every two cycles, %s: drain waits %0d, %0d update cycles, update waits %0d",
+               kind, read_wait_total, cycles, update_stalls);
+      if (read_wait_total > 3) begin
+        $error("drain lost its rate to updates every two cycles");
+        errors++;
+      end
+      if (pass == 0 && cycles > 2 * 256 + 2) begin
+        $error("first writes every two cycles lost their rate");
+        errors++;
+      end
+      check_slot(1);
+      report({"half rate, ", kind});
+    end
+
+    // Drain against a gapped stream of rewrites at up to one word a cycle
+    update_gap_pct = 30;
+    for (int i = 0; i < 3; i++) begin
+      for (int w = 0; w < 256; w++) begin
+        push_update(1, (w + 40 * i) % 256);
+      end
+    end
+    repeat (20 + $urandom_range(3)) @(posedge clk);
+    read_wait_total = 0;
+    for (int w = 0; w < 256; w++) begin
+      push_read(2, 0, w);
+    end
+    for (int w = 0; w < 256; w++) begin
+      push_read(2, 1, w);
+    end
+    wait_quiet();
+    update_gap_pct = 0;
+    $display("drain with a gapped update stream: drain waits %0d, update waits %0d", read_wait_total, update_stalls);
+    if (read_wait_total > 3) begin
+      $error("drain lost its rate to a gapped update stream");
+      errors++;
+    end
+    check_slot(1);
+    report("gapped stream and drain");
 
     if (errors == 0) begin
       $display("PASS rpe_parity_tb");
