@@ -143,6 +143,26 @@ drain read of such a word returns zero, so a slot starts from zero without a
 clear write to the banks. Clearing a slot clears its 256 bits in one cycle.
 This takes the place of the plan's clear sweep, which the plan allows.
 
+The banks serve the write-back of stage 3 first, then drain reads, then
+update reads. A write-back takes its bank pair three cycles after its read and
+never waits. An update waits while a write-back holds its banks, while its
+read would take the drain's bank, or while its write-back would meet the
+drain. The write-backs of the next three cycles are already in stages 1 to 3,
+so while ``dr_req`` stays 1 the drain's bank at an update's write-back is
+known exactly, and a drain that keeps requesting is never refused. Only the
+write-backs in flight when ``dr_req`` rises can take a drain read's bank,
+which costs a drain a few cycles at its start. The drain waits for nothing but
+write-backs, so it always moves on, and an update waits only until the drain
+has passed its bank.
+
+An update whose first-write bit is clear takes zero for the bank's word, so it
+needs no bank read and leaves that bank to the drain. With ``LANES`` = 8 an
+update comes every two cycles, so its read and its write-back meet the drain
+at every bank offset in turn, and an update stream that reads could not keep
+its rate beside the drain. At ``k`` = 1, where both must run at full rate,
+every update is a first write. The bit is looked up one cycle ahead of the
+update's issue.
+
 The drain read port of ``rpe_parity``, used by ``rpe_drain``:
 
 =========================  ==================================================
