@@ -15,14 +15,13 @@ module rpe_cfg (
   output logic                config_credit,
 
   input  logic [5:0]          slice_idle,
-  input  logic [5:0]          narrow_empty,
+  input  logic                beats_clear,
 
   output logic [5:0]          cfg_valid,
   output logic [2:0][7:0]     cfg_addr,
   output logic [2:0][31:0]    cfg_data,
 
   output logic                clamp,
-  output logic [2:0]          clamp_column,
   output logic [2:0]          clamp_enable,
   output logic [5:0]          slice_rst_n
 );
@@ -162,32 +161,25 @@ module rpe_cfg (
   logic       clear_reset;
   logic       clear_clamp;
 
-  // Slice idle and narrow empty flags are registered at their column, and
-  // the east column's take one relay register in column 1.
+  // Slice idle flags are registered at their column, and the east column's
+  // take one relay register in column 1. beats_clear covers the beats on
+  // their way to the slices until these flags can show them.
   logic [5:0] idle_q;
-  logic [5:0] empty_q;
   logic [5:0] idle_west;
-  logic [5:0] empty_west;
   logic [5:0] idle_relay;
-  logic [5:0] empty_relay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_q <= '0;
-      empty_q <= '0;
       idle_relay <= '0;
-      empty_relay <= '0;
     end else begin
       idle_q <= slice_idle;
-      empty_q <= narrow_empty;
       idle_relay <= idle_q & 6'b100100;
-      empty_relay <= empty_q & 6'b100100;
     end
   end
 
   assign idle_west = idle_relay | (idle_q & 6'b011011);
-  assign empty_west = empty_relay | (empty_q & 6'b011011);
-  assign quiet = (&idle_west) && (&empty_west);
+  assign quiet = beats_clear && (&idle_west);
 
   always_comb begin
     set_clamp = 1'b0;
@@ -307,6 +299,7 @@ module rpe_cfg (
   // clamp still precedes the slice reset, and the 64-cycle rule holds, at
   // every column. The reset copy is the slice boundary register of the
   // column's two slices.
+  logic [2:0] clamp_column;
   logic [2:0] reset_column;
 
   always_ff @(posedge clk) begin

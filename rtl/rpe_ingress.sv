@@ -27,7 +27,7 @@ module rpe_ingress (
   input  logic                 config_credit,
 
   input  logic [5:0]           narrow_credit,
-  input  logic [5:0]           narrow_drop,
+  output logic                 beats_clear,
 
   output logic [15:0]          dest_drops,
   output logic [15:0]          clamp_drops
@@ -63,6 +63,10 @@ module rpe_ingress (
   // ==========================================================================
 
   logic [5:0] slice_select;
+  logic       slice_beat;
+  logic       hold;
+  logic       accept;
+  logic       clamp_drop;
   logic       dest_drop;
   logic [5:0] beat_index;
 
@@ -72,6 +76,14 @@ module rpe_ingress (
     end
   end
 
+  // Every beat for a slice is taken or dropped whole here, by the clamp state
+  // of its cycle in this register, and the column bus carries only the beats
+  // taken. The drop holds past the clamp release until the release's
+  // configuration credit has gone out, so that a beat that the sender sent
+  // on a credit of before the clamp never reaches a narrow after it.
+  assign slice_beat = beat_valid && (beat_dest[2:1] != 2'b11);
+  assign accept = slice_beat && !clamp && !hold;
+  assign clamp_drop = slice_beat && (clamp || hold);
   assign dest_drop = beat_valid && (beat_dest == 3'd6);
   assign config_valid = beat_valid && (beat_dest == 3'd7);
   assign config_data = beat_data;
@@ -107,7 +119,7 @@ module rpe_ingress (
   logic [2:0][5:0] column_valid;
   logic [2:0][5:0] column_next;
 
-  assign column_next = {column_valid[1], column_valid[0], slice_select};
+  assign column_next = {column_valid[1], column_valid[0], slice_select & {6{accept}}};
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
@@ -141,44 +153,44 @@ module rpe_ingress (
   // Credit return
   // ==========================================================================
 
-  // The east column's credits and drops take one relay register in column 1
-  // on their way west, so no path spans more than one column.
+  // The east column's credits take one relay register in column 1 on their
+  // way west, so no path spans more than one column.
   logic [5:0] credit_relay;
-  logic [5:0] drop_relay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_relay <= '0;
-      drop_relay <= '0;
     end else begin
       credit_relay <= {narrow_credit[5], 2'b00, narrow_credit[2], 2'b00};
-      drop_relay <= {narrow_drop[5], 2'b00, narrow_drop[2], 2'b00};
     end
   end
 
   logic [5:0] credit_arrive;
-  logic [5:0] drop_arrive;
 
   assign credit_arrive = credit_relay | (narrow_credit & 6'b011011);
-  assign drop_arrive = drop_relay | (narrow_drop & 6'b011011);
 
-  // Four credits per slice at each clamp release, two configuration credits
-  // after reset.
-  logic       clamp_q;
+  // Four credits per slice after the configuration credit of the beat that
+  // released the clamp, and two configuration credits after reset. The
+  // release count starts in the cycle that the configuration credit leaves,
+  // its first value holds the drop for one more cycle, and the pulses
+  // follow one cycle after that credit.
   logic [2:0] release_count;
+  logic       release_pulse;
   logic [1:0] initial_count;
+
+  assign release_pulse = (release_count != 3'd0) && (release_count <= 3'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clamp_q <= 1'b1;
+      hold <= 1'b1;
       release_count <= 3'd0;
       initial_count <= 2'd2;
       ing_credit <= '0;
     end else begin
-      clamp_q <= clamp;
+      hold <= clamp || (hold && (release_count != 3'd4));
 
-      if (clamp_q && !clamp) begin
-        release_count <= 3'd4;
+      if (config_credit && hold && !clamp) begin
+        release_count <= 3'd5;
       end else if (release_count != 3'd0) begin
         release_count <= release_count - 3'd1;
       end
@@ -187,23 +199,52 @@ module rpe_ingress (
         initial_count <= initial_count - 2'd1;
       end
 
-      ing_credit[5:0] <= clamp ? 6'd0 : (credit_arrive | {6{release_count != 3'd0}});
+      ing_credit[5:0] <= credit_arrive | {6{release_pulse}};
       ing_credit[6] <= config_credit || (initial_count != 2'd0);
     end
   end
 
   // ==========================================================================
-  // Drop counters
+  // Beats in flight
   // ==========================================================================
 
-  logic [1:0] drop_total;
+  // Beats taken for the slices and not yet returned as credits. A slice's
+  // idle flag reaches rpe_cfg three cycles after the credit of its last
+  // entry reaches this unit, so the count must have been zero for three
+  // cycles before the path counts as clear.
+  logic [5:0] credit_seen;
+  logic [4:0] in_flight;
+  logic [1:0] settled;
+  logic [2:0] returned;
 
   always_comb begin
-    drop_total = 2'd0;
+    returned = 3'd0;
     for (int s = 0; s < 6; s++) begin
-      drop_total = drop_total + {1'b0, drop_arrive[s]};
+      returned = returned + {2'd0, credit_seen[s]};
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_seen <= '0;
+      in_flight <= '0;
+      settled <= 2'd0;
+    end else begin
+      credit_seen <= credit_arrive;
+      in_flight <= in_flight + {4'd0, accept} - {2'd0, returned};
+      if (in_flight != 5'd0) begin
+        settled <= 2'd0;
+      end else if (settled != 2'd3) begin
+        settled <= settled + 2'd1;
+      end
+    end
+  end
+
+  assign beats_clear = !slice_beat && (in_flight == 5'd0) && (settled == 2'd3);
+
+  // ==========================================================================
+  // Drop counters
+  // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,10 +254,8 @@ module rpe_ingress (
       if (dest_drop && (dest_drops != 16'hFFFF)) begin
         dest_drops <= dest_drops + 16'd1;
       end
-      if ({1'b0, clamp_drops} + {15'd0, drop_total} > 17'h0FFFF) begin
-        clamp_drops <= 16'hFFFF;
-      end else begin
-        clamp_drops <= clamp_drops + {14'd0, drop_total};
+      if (clamp_drop && (clamp_drops != 16'hFFFF)) begin
+        clamp_drops <= clamp_drops + 16'd1;
       end
     end
   end

@@ -8,7 +8,6 @@ module rpe_narrow (
   input  logic         rst_n,
   input  logic [3:0]   group_rst_n,
   input  logic         scan_en,
-  input  logic         clamp,
 
   input  logic         bus_valid,
   input  logic [511:0] bus_data,
@@ -21,9 +20,7 @@ module rpe_narrow (
   output logic [15:0]  in_keep,
   output logic         in_last,
 
-  output logic         credit,
-  output logic         drop,
-  output logic         empty
+  output logic         credit
 );
 
   // ==========================================================================
@@ -42,7 +39,7 @@ module rpe_narrow (
   logic       write;
   logic       free;
 
-  assign write = bus_valid && !clamp && (count != 3'd4);
+  assign write = bus_valid && (count != 3'd4);
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic [511:0] data;
@@ -176,16 +173,12 @@ module rpe_narrow (
       ready_q <= 1'b0;
       in_valid <= 1'b0;
       credit <= 1'b0;
-      drop <= 1'b0;
     end else begin
       ready_q <= in_ready;
       in_valid <= send;
       credit <= free;
-      drop <= bus_valid && clamp;
     end
   end
-
-  assign empty = (count == 3'd0);
 
   // ==========================================================================
   // Assertions
@@ -205,7 +198,7 @@ module rpe_narrow (
   end
 
   // A beat beyond the four credits is a sender error
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(bus_valid && !clamp && (count == 3'd4)));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(bus_valid && (count == 3'd4)));
 
   // synthesis translate_on
 

@@ -145,13 +145,11 @@ module rpe_top (
   logic                config_credit;
 
   logic [5:0]          narrow_credit;
-  logic [5:0]          narrow_drop;
-  logic [5:0]          narrow_empty;
+  logic                beats_clear;
   logic [15:0]         dest_drops;
   logic [15:0]         clamp_drops;
 
   logic                clamp;
-  logic [2:0]          clamp_column;
   logic [2:0]          clamp_enable;
   logic [5:0]          slice_rst_n;
 
@@ -223,7 +221,7 @@ module rpe_top (
     .config_present (config_present),
     .config_credit  (config_credit),
     .narrow_credit  (narrow_credit),
-    .narrow_drop    (narrow_drop),
+    .beats_clear    (beats_clear),
     .dest_drops     (dest_drops),
     .clamp_drops    (clamp_drops)
   );
@@ -238,12 +236,11 @@ module rpe_top (
     .config_present (config_present),
     .config_credit  (config_credit),
     .slice_idle     (idle),
-    .narrow_empty   (narrow_empty),
+    .beats_clear    (beats_clear),
     .cfg_valid      (cfg_valid),
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
     .clamp          (clamp),
-    .clamp_column   (clamp_column),
     .clamp_enable   (clamp_enable),
     .slice_rst_n    (slice_rst_n)
   );
@@ -257,7 +254,6 @@ module rpe_top (
     .rst_n       (narrow_rst_n[0]),
     .group_rst_n (group_rst_n[0]),
     .scan_en     (scan_en),
-    .clamp       (clamp_column[0]),
     .bus_valid   (bus_valid[0]),
     .bus_data    (bus_data[0]),
     .bus_index   (bus_index[0]),
@@ -267,9 +263,7 @@ module rpe_top (
     .in_data     (in_data[0]),
     .in_keep     (in_keep[0]),
     .in_last     (in_last[0]),
-    .credit      (narrow_credit[0]),
-    .drop        (narrow_drop[0]),
-    .empty       (narrow_empty[0])
+    .credit      (narrow_credit[0])
   );
 
   rpe_narrow u_narrow1 (
@@ -277,7 +271,6 @@ module rpe_top (
     .rst_n       (narrow_rst_n[1]),
     .group_rst_n (group_rst_n[1]),
     .scan_en     (scan_en),
-    .clamp       (clamp_column[1]),
     .bus_valid   (bus_valid[1]),
     .bus_data    (bus_data[1]),
     .bus_index   (bus_index[1]),
@@ -287,9 +280,7 @@ module rpe_top (
     .in_data     (in_data[1]),
     .in_keep     (in_keep[1]),
     .in_last     (in_last[1]),
-    .credit      (narrow_credit[1]),
-    .drop        (narrow_drop[1]),
-    .empty       (narrow_empty[1])
+    .credit      (narrow_credit[1])
   );
 
   rpe_narrow u_narrow2 (
@@ -297,7 +288,6 @@ module rpe_top (
     .rst_n       (narrow_rst_n[2]),
     .group_rst_n (group_rst_n[2]),
     .scan_en     (scan_en),
-    .clamp       (clamp_column[2]),
     .bus_valid   (bus_valid[2]),
     .bus_data    (bus_data[2]),
     .bus_index   (bus_index[2]),
@@ -307,9 +297,7 @@ module rpe_top (
     .in_data     (in_data[2]),
     .in_keep     (in_keep[2]),
     .in_last     (in_last[2]),
-    .credit      (narrow_credit[2]),
-    .drop        (narrow_drop[2]),
-    .empty       (narrow_empty[2])
+    .credit      (narrow_credit[2])
   );
 
   rpe_narrow u_narrow3 (
@@ -317,7 +305,6 @@ module rpe_top (
     .rst_n       (narrow_rst_n[3]),
     .group_rst_n (group_rst_n[3]),
     .scan_en     (scan_en),
-    .clamp       (clamp_column[0]),
     .bus_valid   (bus_valid[3]),
     .bus_data    (bus_data[0]),
     .bus_index   (bus_index[0]),
@@ -327,9 +314,7 @@ module rpe_top (
     .in_data     (in_data[3]),
     .in_keep     (in_keep[3]),
     .in_last     (in_last[3]),
-    .credit      (narrow_credit[3]),
-    .drop        (narrow_drop[3]),
-    .empty       (narrow_empty[3])
+    .credit      (narrow_credit[3])
   );
 
   rpe_narrow u_narrow4 (
@@ -337,7 +322,6 @@ module rpe_top (
     .rst_n       (narrow_rst_n[4]),
     .group_rst_n (group_rst_n[4]),
     .scan_en     (scan_en),
-    .clamp       (clamp_column[1]),
     .bus_valid   (bus_valid[4]),
     .bus_data    (bus_data[1]),
     .bus_index   (bus_index[1]),
@@ -347,9 +331,7 @@ module rpe_top (
     .in_data     (in_data[4]),
     .in_keep     (in_keep[4]),
     .in_last     (in_last[4]),
-    .credit      (narrow_credit[4]),
-    .drop        (narrow_drop[4]),
-    .empty       (narrow_empty[4])
+    .credit      (narrow_credit[4])
   );
 
   rpe_narrow u_narrow5 (
@@ -357,7 +339,6 @@ module rpe_top (
     .rst_n       (narrow_rst_n[5]),
     .group_rst_n (group_rst_n[5]),
     .scan_en     (scan_en),
-    .clamp       (clamp_column[2]),
     .bus_valid   (bus_valid[5]),
     .bus_data    (bus_data[2]),
     .bus_index   (bus_index[2]),
@@ -367,9 +348,7 @@ module rpe_top (
     .in_data     (in_data[5]),
     .in_keep     (in_keep[5]),
     .in_last     (in_last[5]),
-    .credit      (narrow_credit[5]),
-    .drop        (narrow_drop[5]),
-    .empty       (narrow_empty[5])
+    .credit      (narrow_credit[5])
   );
 
   // ==========================================================================

@@ -160,7 +160,6 @@ set rpe_top_regions {
                 {u_ingress/bus_index* 0 5}
                 {u_ingress/column_valid* 0 5} {u_ingress/bus_last* 0 0}
                 {u_cfg/idle_q* 0 0} {u_cfg/idle_q* 3 3}
-                {u_cfg/empty_q* 0 0} {u_cfg/empty_q* 3 3}
                 {u_cfg/clamp_column* 0 0} {u_cfg/reset_column* 0 0}
                 {u_cfg/column_valid* 0 5}}
     share      0.8
@@ -177,11 +176,9 @@ set rpe_top_regions {
                 {u_ingress/bus_index* 6 11}
                 {u_ingress/column_valid* 6 11} {u_ingress/bus_last* 1 1}
                 {u_cfg/idle_q* 1 1} {u_cfg/idle_q* 4 4}
-                {u_cfg/empty_q* 1 1} {u_cfg/empty_q* 4 4}
                 {u_cfg/clamp_column* 1 1} {u_cfg/reset_column* 1 1}
                 {u_cfg/column_valid* 6 11}
                 {u_cfg/idle_relay* 2 2} {u_cfg/idle_relay* 5 5}
-                {u_cfg/empty_relay* 2 2} {u_cfg/empty_relay* 5 5}
                 u_reset_sync/*}
     share      0.8
   }
@@ -198,7 +195,6 @@ set rpe_top_regions {
                 {u_ingress/bus_index* 12 17}
                 {u_ingress/column_valid* 12 17} {u_ingress/bus_last* 2 2}
                 {u_cfg/idle_q* 2 2} {u_cfg/idle_q* 5 5}
-                {u_cfg/empty_q* 2 2} {u_cfg/empty_q* 5 5}
                 {u_cfg/clamp_column* 2 2} {u_cfg/reset_column* 2 2}
                 {u_cfg/column_valid* 12 17}}
     share      0.8
