@@ -12,7 +12,7 @@ TOP_RTL := $(shell python3 -c "import json; print(' '.join('$(ROOT)/' + f for f 
 VERILATOR_FLAGS := --binary --timing --assert -j $(JOBS) --timescale 1ns/1ps -Wno-fatal \
                    --x-assign unique --x-initial unique
 
-TESTS := rpe_narrow_tb rpe_cfg_tb rpe_tap_tb rpe_egress_tb rpe_verdict_buffer_tb
+TESTS := rpe_narrow_tb rpe_ingress_tb rpe_cfg_tb rpe_tap_tb rpe_egress_tb rpe_verdict_buffer_tb
 
 .PHONY: all lint $(TESTS) verdict-overflow verdict-case
 
@@ -26,6 +26,7 @@ lint:
 
 # One binary per test, each with the units it needs
 rpe_narrow_tb_FILES         := rtl/rpe_clock_gate.sv rtl/rpe_narrow.sv
+rpe_ingress_tb_FILES        := rtl/rpe_ingress.sv
 rpe_cfg_tb_FILES            := rtl/rpe_clock_gate.sv rtl/rpe_cfg.sv
 rpe_tap_tb_FILES            := rtl/rpe_sync.sv rtl/rpe_tap.sv
 rpe_egress_tb_FILES         := rtl/rpe_clock_gate.sv rtl/rpe_packer.sv rtl/rpe_merge_stage.sv \

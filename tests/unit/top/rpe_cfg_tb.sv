@@ -13,12 +13,11 @@ module rpe_cfg_tb;
   logic [7:0]         config_present = '0;
   logic               config_credit;
   logic [5:0]         slice_idle = '1;
-  logic [5:0]         narrow_empty = '1;
+  logic               beats_clear = 1'b1;
   logic [5:0]         cfg_valid;
   logic [2:0][7:0]    cfg_addr;
   logic [2:0][31:0]   cfg_data;
   logic               clamp;
-  logic [2:0]         clamp_column;
   logic [2:0]         clamp_enable;
   logic [5:0]         slice_rst_n;
 
@@ -34,12 +33,11 @@ module rpe_cfg_tb;
     .config_present (config_present),
     .config_credit  (config_credit),
     .slice_idle     (slice_idle),
-    .narrow_empty   (narrow_empty),
+    .beats_clear    (beats_clear),
     .cfg_valid      (cfg_valid),
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
     .clamp          (clamp),
-    .clamp_column   (clamp_column),
     .clamp_enable   (clamp_enable),
     .slice_rst_n    (slice_rst_n)
   );
@@ -60,7 +58,7 @@ module rpe_cfg_tb;
   logic [39:0] write_log [6][16];
   int          write_count [6] = '{default: 0};
   logic [5:0] slice_rst_n_q = '0;
-  logic [2:0] clamp_column_q = '1;
+  logic [2:0] clamp_enable_q = '1;
 
   always @(posedge clk) begin
     #0.2;
@@ -82,18 +80,18 @@ module rpe_cfg_tb;
     if (!slice_rst_n[2] && slice_rst_n_q[2]) begin
       reset_fall_cycle = cycle;
     end
-    if (!clamp_column[2] && clamp_column_q[2]) begin
+    if (!clamp_enable[2] && clamp_enable_q[2] && !scan_mode) begin
       clamp_fall_cycle = cycle;
     end
-    if (clamp_column[2] && !clamp_column_q[2]) begin
+    if (clamp_enable[2] && !clamp_enable_q[2] && !scan_mode) begin
       clamp_rise_cycle = cycle;
     end
-    if (rst_n && ((~clamp_column) & ~slice_rst_n[2:0]) != 3'b000) begin
+    if (rst_n && !scan_mode && ((~clamp_enable) & ~slice_rst_n[2:0]) != 3'b000) begin
       $display("ERROR clamp released while a slice is in reset");
       errors++;
     end
     slice_rst_n_q = slice_rst_n;
-    clamp_column_q = clamp_column;
+    clamp_enable_q = clamp_enable;
   end
 
   // ==========================================================================
@@ -196,9 +194,9 @@ module rpe_cfg_tb;
                     clamp_fall_cycle - reset_rise_cycle));
     check(last_credit_cycle > clamp_fall_cycle, "credit returned before the clamp release");
 
-    // Power-down waits for idle slices and empty narrows
+    // Power-down waits for idle slices and no beat on its way to a slice
     slice_idle[3] = 1'b0;
-    narrow_empty[5] = 1'b0;
+    beats_clear = 1'b0;
     clear_beat();
     beat[0 +: 64] = command(3'd7, 8'h00, 32'h3);
     beat[64 +: 64] = command(3'd1, 8'h22, 32'h77);
@@ -209,8 +207,8 @@ module rpe_cfg_tb;
     check(credits == 2, "credit returned while the POWER write waits");
     slice_idle[3] = 1'b1;
     repeat (10) @(negedge clk);
-    check(clamp === 1'b0, "clamp applied while a narrow holds a beat");
-    narrow_empty[5] = 1'b1;
+    check(clamp === 1'b0, "clamp applied while a beat is on its way to a slice");
+    beats_clear = 1'b1;
     wait_credit(3, 40);
     check(clamp === 1'b1, "clamp not applied");
     check(slice_rst_n === 6'd0, "slice reset not set");

@@ -1,13 +1,12 @@
 // ============================================================================
 // rpe_narrow_tb.sv
-// Unit test of the narrow: sub-beats, advance stop, credits, drops
+// Unit test of the narrow: sub-beats, advance stop, credits
 // ============================================================================
 
 module rpe_narrow_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
-  logic         clamp = 1'b0;
   logic         bus_valid = 1'b0;
   logic [511:0] bus_data = '0;
   logic [5:0]   bus_index = '0;
@@ -18,8 +17,6 @@ module rpe_narrow_tb;
   logic [15:0]  in_keep;
   logic         in_last;
   logic         credit;
-  logic         drop;
-  logic         empty;
 
   always #0.5 clk = !clk;
 
@@ -28,7 +25,6 @@ module rpe_narrow_tb;
     .rst_n       (rst_n),
     .group_rst_n ({4{rst_n}}),
     .scan_en     (1'b0),
-    .clamp       (clamp),
     .bus_valid   (bus_valid),
     .bus_data    (bus_data),
     .bus_index   (bus_index),
@@ -38,9 +34,7 @@ module rpe_narrow_tb;
     .in_data     (in_data),
     .in_keep     (in_keep),
     .in_last     (in_last),
-    .credit      (credit),
-    .drop        (drop),
-    .empty       (empty)
+    .credit      (credit)
   );
 
   // ==========================================================================
@@ -56,7 +50,6 @@ module rpe_narrow_tb;
   sub_beat_t expected [$];
   int        errors = 0;
   int        credits = 0;
-  int        drops = 0;
   int        received = 0;
 
   function automatic logic [511:0] pattern(input int beat);
@@ -74,14 +67,12 @@ module rpe_narrow_tb;
     bus_data = value;
     bus_index = 6'(bytes - 1);
     bus_last = last;
-    if (!clamp) begin
-      for (int s = 0; s * 16 < bytes; s++) begin
-        sub_beat_t item;
-        item.data = value[128 * s +: 128];
-        item.keep = ((bytes - 16 * s) >= 16) ? 16'hFFFF : 16'((1 << (bytes - 16 * s)) - 1);
-        item.last = last && ((s + 1) * 16 >= bytes);
-        expected.push_back(item);
-      end
+    for (int s = 0; s * 16 < bytes; s++) begin
+      sub_beat_t item;
+      item.data = value[128 * s +: 128];
+      item.keep = ((bytes - 16 * s) >= 16) ? 16'hFFFF : 16'((1 << (bytes - 16 * s)) - 1);
+      item.last = last && ((s + 1) * 16 >= bytes);
+      expected.push_back(item);
     end
     @(negedge clk);
     bus_valid = 1'b0;
@@ -116,9 +107,6 @@ module rpe_narrow_tb;
       end
       if (credit) begin
         credits++;
-      end
-      if (drop) begin
-        drops++;
       end
       ready_low_cycles <= in_ready ? 0 : ready_low_cycles + 1;
     end
@@ -155,8 +143,8 @@ module rpe_narrow_tb;
     send(10, 64, 1'b0);
     send(11, 40, 1'b1);
     repeat (10) @(negedge clk);
-    if (empty) begin
-      $display("ERROR narrow reports empty while holding beats");
+    if (credits != 8) begin
+      $display("ERROR %0d credits returned while ready is low, expected 8", credits);
       errors++;
     end
     in_ready = 1'b1;
@@ -166,29 +154,12 @@ module rpe_narrow_tb;
     in_ready = 1'b1;
     repeat (30) @(negedge clk);
 
-    // Beats for a clamped slice are dropped and counted
-    clamp = 1'b1;
-    @(negedge clk);
-    send(12, 64, 1'b0);
-    send(13, 20, 1'b1);
-    repeat (5) @(negedge clk);
-    clamp = 1'b0;
-    repeat (10) @(negedge clk);
-
     if (expected.size() != 0) begin
       $display("ERROR %0d sub-beats not delivered", expected.size());
       errors++;
     end
     if (credits != 12) begin
       $display("ERROR %0d credits returned, expected 12", credits);
-      errors++;
-    end
-    if (drops != 2) begin
-      $display("ERROR %0d drops counted, expected 2", drops);
-      errors++;
-    end
-    if (!empty) begin
-      $display("ERROR narrow not empty at the end");
       errors++;
     end
     if (errors == 0) begin
