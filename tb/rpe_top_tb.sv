@@ -509,12 +509,14 @@ module rpe_top_tb;
       end
     end
 
-    // Every slice credit is back at the clamp release's configuration credit.
+    // Slice credits come back only after the clamp release's configuration
+    // credit.
     if (!clamp_applied && release_pending) begin
       release_pending = 1'b0;
+      slice_credit_blocked = 1'b0;
       if (release_counting) begin
         for (int s = 0; s < SLICES; s++) begin
-          if (pulse_count[s] - release_mark[s] != SLICE_CREDITS) begin
+          if (pulse_count[s] != release_mark[s]) begin
             fail($sformatf("slice %0d returned %0d credits at clamp release before the configuration credit",
                            s, pulse_count[s] - release_mark[s]));
           end
@@ -576,7 +578,8 @@ module rpe_top_tb;
     end
   endfunction
 
-  // Track POWER at send, so that credits are allowed from the release on.
+  // Track POWER at send, so that the release's credit pulses are counted from
+  // its send on.
   function automatic void predict_power(config_beat beat);
     logic [63:0] command;
     for (int c = 0; c < 8; c++) begin
@@ -593,7 +596,6 @@ module rpe_top_tb;
         end
         if (!command[0] && predicted_clamp && !predicted_slice_reset) begin
           predicted_clamp = 1'b0;
-          slice_credit_blocked = 1'b0;
           release_pending = 1'b1;
           for (int d = 0; d < 7; d++) begin
             release_mark[d] = pulse_count[d];
