@@ -31,9 +31,10 @@ miss are these.
   cleared by ``rst_n``.
 - It sends a PDU that depends on a configuration write only after the
   configuration credit of the beat that holds the write has returned.
-- It drops all slice credits when the configuration credit of the beat that
-  applies the clamp returns, and regains four per slice from the pulses at
-  clamp release.
+- It drops all slice credits when the configuration credit returns for a
+  beat that writes POWER with CLAMP = 1, and regains four per slice from the
+  pulses that follow the configuration credit of the beat that releases the
+  clamp.
 
 3. Write engine
 ===============

@@ -94,13 +94,29 @@ east column at one beat every four cycles (13 / 4 < 4). Section 9 of the
 specification derives the loop.
 
 ``rst_n`` also clears the sender's credits and packet state. After the reset
-ends, the top returns the two configuration credits, and returns no slice
-credit while the slices are clamped. Each time the clamp is released the top
-returns four credits to each slice, as four pulses on each bit of
-``ing_credit[5:0]``. The sender drops all its slice credits when the
-configuration credit of the beat that applies the clamp returns (section 7.3).
-While the clamp is applied ``ing_credit[5:0]`` is 0. A beat sent to a clamped
-slice is dropped and counted.
+ends, the top returns the two configuration credits and no slice credit, since
+the slices are clamped.
+
+The clamp changes the slice credits by one rule. The sender drops all its
+slice credits when the configuration credit returns for a beat that holds a
+POWER write with CLAMP = 1. After the configuration credit of a beat that
+releases the clamp (section 7.2, step 4), the top returns four credits to each
+slice, as a pulse on every bit of ``ing_credit[5:0]`` in each of four
+consecutive cycles, the first of them two cycles after that configuration
+credit. The rule leaves the sender with four credits per slice after every
+sequence of POWER writes that ends with the clamp released, in one beat or in
+several. A release by ``scan_mode`` returns no credit (section 7.1).
+
+A beat for a slice is taken or dropped whole in the ingress register, one
+cycle after it is at the pins. It is dropped when the clamp is applied in that
+cycle, and also after a release, up to and including the cycle after the
+release's configuration credit is on ``ing_credit[6]``. Dropped beats are
+counted in DROP_COUNT (section 11.1). The sender may therefore send beats to a
+slice without a credit from the configuration credit of the beat that applies
+the clamp up to and including the cycle of the configuration credit of the
+beat that releases it. A beat sent on a credit that the sender held before the
+clamp either reaches its slice whole or is dropped whole, and the entry that
+it used is free at the release.
 
 3.2 Packets
 -----------
@@ -380,8 +396,12 @@ out in these steps, in order. The command waits at a step until that step is
 done, and the commands behind it wait too.
 
 1. If ``c`` = 1 and the clamp is released, the clamp is requested. It is
-   applied once every slice reports ``idle`` and every ``rpe_narrow`` entry is
-   empty. Software quiesces traffic first, otherwise the command waits.
+   applied once no beat for a slice is between the ingress register and the
+   slices and every slice reports ``idle``. A beat sent before the beat that
+   holds the write therefore reaches its slice whole and its PDU is answered
+   before the clamp. A beat sent after it either reaches its slice whole or is
+   dropped and counted (section 3.1). Software quiesces traffic first,
+   otherwise the command waits.
 2. If ``r`` = 1 and the clamp is applied, SLICE_RESET is set. With the clamp
    released, ``r`` = 1 is ignored.
 3. If ``r`` = 0 and SLICE_RESET is set, it is cleared once it has been set for
@@ -400,9 +420,11 @@ is released.
 Power-down is: stop sending PDUs and wait until every parity strip has left
 the egress, write POWER = 0x3, wait for the configuration credit of that beat,
 drop every slice credit, then remove VDD_EC. Power-up is: restore VDD_EC, write
-POWER = 0x1, then POWER = 0x0, in one beat or two. The top returns four credits
-to each slice once the clamp is released, and the configuration credit after
-that.
+POWER = 0x1, then POWER = 0x0, in one beat or two. The top returns the
+configuration credit of the beat that releases the clamp first, and then four
+credits to each slice (section 3.1). A beat that applies and releases the
+clamp, such as POWER = 0x1 then 0x0 or POWER = 0x3 then 0x0, returns its
+credits in the same order.
 
 8. Clamps
 =========

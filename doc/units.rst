@@ -269,6 +269,17 @@ column bus. Each beat carries the index of its last kept byte in place of
 ``ing_tkeep``, which is enough because ``ing_tkeep`` is contiguous from byte 0.
 A narrow takes the bus of its own column.
 
+The ingress register decides for every beat to a slice whether it is taken or
+dropped, from POWER.CLAMP and a hold register that stays set after a release
+until the release's configuration credit has gone out. Only taken beats enter
+the column bus, so no narrow sees a beat after the clamp, and the drop counter
+counts at the west edge. A count of the beats taken and not yet returned as
+credits, and any beat for a slice in the ingress register, give
+``beats_clear``. It is 1 only once the count has also been 0 in the three
+cycles before, since a slice's ``idle`` reaches ``rpe_cfg`` three cycles after
+the credit of its last entry reaches the west edge. The slice credits are
+registered once before the count takes them.
+
 =========================  ==================  =================================================
 Signal                     Direction           Meaning
 =========================  ==================  =================================================
@@ -277,38 +288,38 @@ Signal                     Direction           Meaning
 ``bus_index[2:0][5:0]``    ingress to narrow   index of the last kept byte
 ``bus_last[2:0]``          ingress to narrow   last beat of a packet
 ``narrow_credit[5:0]``     narrow to ingress   an entry was freed, one pulse per credit
-``narrow_drop[5:0]``       narrow to ingress   a beat for a clamped slice was dropped
-``narrow_empty[5:0]``      narrow to cfg       every entry of the narrow is empty
+``beats_clear``            ingress to cfg      no slice beat from ingress register to slices
 ``config_valid``           ingress to cfg      configuration beat in the west register
 ``config_data[511:0]``     ingress to cfg      its data
 ``config_present[7:0]``    ingress to cfg      command ``c`` has all eight bytes kept
 ``config_credit``          cfg to ingress      a configuration beat has been carried out
 ``dest_drops[15:0]``       ingress to tap      beats with destination 6, saturating
-``clamp_drops[15:0]``      ingress to tap      beats dropped for clamped slices, saturating
+``clamp_drops[15:0]``      ingress to tap      beats for slices dropped by the clamp, saturating
 =========================  ==================  =================================================
 
 A narrow sends sub-beat ``j`` of its oldest entry while its registered copy of
 ``in_ready`` is 1, and frees the entry with its last non-empty sub-beat. The
-credit pulses and drop pulses of the east column pass one relay register in
-column 1 on their way to the ``ing_credit`` register.
+credit pulses of the east column pass one relay register in column 1 on their
+way to the ``ing_credit`` register.
 
 4.2 Configuration and clamps
 ----------------------------
 
 ``rpe_cfg`` keeps a copy of CLAMP and of SLICE_RESET in each column, passed
 from column to column, so column ``c`` follows the POWER register ``c + 1``
-cycles late. The CLAMP copy drives the clamp cells and the drop decision of
-that column's narrows, and the SLICE_RESET copy is the ``rst_n`` register of
-the column's two slices. The clamp enable is the CLAMP copy forced to 0 while
-``scan_mode`` is 1. Slice writes leave through one register per column, shared
-by the column's two slices. The ``idle`` and empty flags are registered at
-their column, and those of the east column pass a relay register in column 1.
+cycles late. The CLAMP copy drives the clamp cells of the column, and the
+SLICE_RESET copy is the ``rst_n`` register of the column's two slices. The
+clamp enable is the CLAMP copy forced to 0 while ``scan_mode`` is 1. Slice
+writes leave through one register per column, shared by the column's two
+slices. The ``idle`` flags are registered at their column, and those of the
+east column pass a relay register in column 1. A POWER write sets CLAMP only
+in a cycle in which ``beats_clear`` and every registered ``idle`` flag are 1,
+so the clamp cells close on empty narrows and idle slice ports.
 
 =========================  ==================  =================================================
 Signal                     Direction           Meaning
 =========================  ==================  =================================================
-``clamp``                  cfg to ingress      POWER.CLAMP, for the credit return
-``clamp_column[2:0]``      cfg to narrow       column copy of CLAMP
+``clamp``                  cfg to ingress      POWER.CLAMP, for drops and credit return
 ``clamp_enable[2:0]``      cfg to clamp        column copy of CLAMP and not ``scan_mode``
 ``slice_rst_n[5:0]``       cfg to slice        core reset and not the column's SLICE_RESET copy
 ``cfg_valid[5:0]``         cfg to slice        write to slice ``s``
@@ -392,7 +403,7 @@ stops synthesis from merging the copies. The units take them on these ports.
 ==========  ===========================  ======  ====================================================
 Unit        Port                         Copies  Registers reset
 ==========  ===========================  ======  ====================================================
-ingress     ``rst_n``                    1       west edge registers, credit return and drop counters
+ingress     ``rst_n``                    1       west edge registers, credit return, beat count, drops
 ingress     ``column_rst_n[2:0]``        3       valid register of column ``c`` and its ``bus_valid``
 cfg         ``rst_n``                    1       every register of ``rpe_cfg``
 narrow      ``rst_n``                    6       pointers, count and slice port registers
