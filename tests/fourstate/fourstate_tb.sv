@@ -762,9 +762,17 @@ module fourstate_tb;
     begin_beat();
     add_command(command(TARGET_TOP, 8'h00, 32'h1));
     add_command(command(TARGET_TOP, 8'h00, 32'h0));
-    slice_credits_blocked = 1'b0;
     send_beat();
     wait_config(2000);
+
+    // The release credits follow the beat's configuration credit
+    for (int s = 0; s < SLICES; s++) begin
+      if (credit_pulses[s] != start_pulses[s]) begin
+        fail("slice credits before the configuration credit of the clamp release");
+      end
+    end
+    slice_credits_blocked = 1'b0;
+    wait_cycles(8);
     for (int s = 0; s < SLICES; s++) begin
       if (credit_pulses[s] - start_pulses[s] != SLICE_CREDITS) begin
         fail("slice credits at clamp release");
