@@ -316,8 +316,8 @@ or of the run.
 
 - While VDD_EC is off, every output of every slice is unknown.
 - No slice credit returns while the clamp is applied, four return to each
-  slice at each clamp release, and two configuration credits after each
-  reset.
+  slice after the configuration credit of each clamp release, and two
+  configuration credits after each reset.
 - Each PDU gives its verdict, with pass, slice, TTAG and DATAO, in order per
   slice.
 - Every egress beat matches P and Q computed by the testbench, with
