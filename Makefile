@@ -200,8 +200,11 @@ CI_FUNCTION  = lock,design,bench,mutants,coverage
 .PHONY: ci ci-function ci-place ci-early ci-floorplan check-floorplan check-floorplan-case
 ci: ci-function ci-place ci-early ci-floorplan
 
+# The slice bench at 8 lanes holds the drain-bound rate at k = 1 to 512
+# cycles, which the sign-off bench at 16 lanes cannot show.
 ci-function:
 	signoff run signoff/rpe_slice.toml --only $(CI_FUNCTION) --out $(CI_OUT)/rpe_slice
+	$(MAKE) -C tests/unit lanes8
 	signoff run signoff/rpe_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/rpe_top
 
 ci-place:

@@ -219,7 +219,8 @@ The test command, which `.ci/run` calls, is:
     make -j2 ci NUM_CORES=4
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
-slice flow through global placement (which fails on an unconstrained
+slice bench built at 8 lanes, whose drain-bound rate at k = 1 must read 512
+cycles (`make -C tests/unit lanes8`), the slice flow through global placement (which fails on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on both levels, and the floorplan check, which
 must also reject the bad case in `tests/cases/`.
