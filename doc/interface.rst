@@ -249,8 +249,12 @@ DRAIN       ignored                 ignored, the drain completes
 ==========  ======================  ===========================================
 
 A write that opens a slot with ``k`` of 0 or above 10 is ignored. An abort is
-carried out whatever its ``k``. When two OPEN slots hold the
-same TTAG, a PDU goes to the lower-numbered slot. Software keeps TTAGs unique.
+carried out whatever its ``k``. When two OPEN slots hold the same TTAG, a PDU
+goes to the lower-numbered slot. Software keeps TTAGs unique.
+
+An abort that meets the completion of its stripe either wins, and the slot
+becomes FREE with no drain, or is ignored, and the whole stripe drains under
+its TTAG. A stripe never drains in part.
 
 A slot counts the data bytes of each passing PDU word as that word's parity
 update is written to its bank. When the count reaches ``k`` x 4096 the slot

@@ -128,7 +128,11 @@ Signal                     Direction            Meaning
 =========================  ===================  ==========================================================
 
 The slots in DRAIN form a queue in the order in which they completed, and
-``slot_drain`` shows its head. ``drain_done`` is a single-cycle pulse in the
+``slot_drain`` shows its head. A slot enters DRAIN and the queue together, from
+one signal, so the two never disagree. When the write-back that completes a
+stripe is counted in the cycle in which an abort of the slot is carried out,
+the abort wins: the slot becomes FREE, its map is cleared, and it is neither
+queued nor drained. ``drain_done`` is a single-cycle pulse in the
 cycle in which the read of Q word 255 is granted. During the pulse
 ``slot_drain`` already shows the next slot in the drain order, so
 ``rpe_drain`` takes it over in the same cycle and the reads of consecutive

@@ -136,6 +136,7 @@ module rpe_slots (
   logic [3:0]  do_free;
   logic [3:0]  do_count;
   logic [3:0]  do_complete;
+  logic [3:0]  do_drain;
   logic [3:0][16:0] count_next;
 
   always_comb begin
@@ -148,6 +149,10 @@ module rpe_slots (
       do_complete[s] = do_count[s] && count_next[s] >= {1'b0, k[s], 12'h000};
     end
   end
+
+  // An abort in the cycle of completion wins, so the slot is neither queued
+  // for drain nor left in DRAIN.
+  assign do_drain = do_complete & ~do_abort & {4{!clear}};
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
@@ -164,7 +169,7 @@ module rpe_slots (
         slot_gen[s] <= slot_gen[s] + 4'd1;
       end else if (do_open[s]) begin
         state[s] <= OPEN;
-      end else if (do_complete[s]) begin
+      end else if (do_drain[s]) begin
         state[s] <= DRAIN;
       end
     end
@@ -219,7 +224,7 @@ module rpe_slots (
     push = 1'b0;
     push_slot = 2'd0;
     for (int s = 0; s < 4; s++) begin
-      if (do_complete[s] && !clear) begin
+      if (do_drain[s]) begin
         push = 1'b1;
         push_slot = 2'(s);
       end

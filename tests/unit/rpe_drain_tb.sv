@@ -125,6 +125,10 @@ module rpe_drain_tb;
   int  words_out = 0;
   int  first_word_cycle = -1;
   int  last_word_cycle = 0;
+  bit  collect = 1'b0;
+  int  collisions = 0;
+
+  drain_word_t  collected [$];
 
   task automatic fail(input string message);
     $display("ERROR at cycle %0d: %s", cycle, message);
@@ -185,7 +189,13 @@ module rpe_drain_tb;
         if (ready_low >= 3) begin
           fail("drain word presented after the advance stop");
         end
-        if (drain_queue.size() == 0) begin
+        if (collect) begin
+          expected.data = drn_data;
+          expected.last = drn_last;
+          expected.parity = drn_parity;
+          expected.ttag = drn_ttag;
+          collected.push_back(expected);
+        end else if (drain_queue.size() == 0) begin
           fail("unexpected drain word");
         end else begin
           expected = drain_queue.pop_front();
@@ -198,6 +208,9 @@ module rpe_drain_tb;
         end
         last_word_cycle <= cycle;
         words_out <= words_out + 1;
+      end
+      if (u_slots.do_abort[1] && u_slots.do_complete[1]) begin
+        collisions <= collisions + 1;
       end
       ready_low <= drn_ready_pin ? 0 : ready_low + 1;
       drn_ready_pin <= $urandom_range(99) < ready_percent;
@@ -280,6 +293,8 @@ module rpe_drain_tb;
 
   initial begin
     int cycles;
+    int aborts_won;
+    int drains_won;
     logic [3:0] gen_before;
 
     clear = 1'b0;
@@ -376,6 +391,59 @@ module rpe_drain_tb;
     open_slot(0, 16'hC001, 1);
     push_strip(0);
     wait_drained();
+
+    // An abort that meets the completion of its stripe: either the abort
+    // wins and nothing drains, or the stripe drains whole under its TTAG.
+    // The offset sweep puts the abort before, in and after the cycle of
+    // completion.
+    aborts_won = 0;
+    drains_won = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      open_slot(1, 16'h3A12, 1);
+      for (int w = 0; w < 255; w++) begin
+        push_update(1, w, 16);
+      end
+      while (update_queue.size() > 0 || !pipe_idle) begin
+        @(negedge clk);
+      end
+      model_k[1] = 0;
+      collect = 1'b1;
+      push_update(1, 255, 16);
+      repeat (offset) @(negedge clk);
+      abort_slot(1);
+      while (!parity_idle) begin
+        @(negedge clk);
+      end
+      repeat (8) @(negedge clk);
+      collect = 1'b0;
+      expect_state(1, 1'b0, 1'b0, 16'h3A12);
+      if (collected.size() == 0) begin
+        aborts_won++;
+      end else if (collected.size() == 512) begin
+        drains_won++;
+        for (int i = 0; i < 512; i++) begin
+          drain_word_t item;
+          item = collected[i];
+          if (item.data !== (i < 256 ? model_p[1][i % 256] : model_q[1][i % 256]) || item.last !== (i % 256 == 255) || item.parity !== (i >= 256) || item.ttag !== 16'h3A12) begin
+            fail($sformatf("offset %0d: drain word %0d of an abort that met completion is %h", offset, i, item.data));
+            break;
+          end
+        end
+      end else begin
+        fail($sformatf("offset %0d: %0d drain words after an abort that met completion", offset, collected.size()));
+      end
+      collected.delete();
+
+      // The slot opens again and is freed by its own drain
+      open_slot(1, 16'h3A13, 1);
+      push_strip(1);
+      wait_drained();
+      expect_state(1, 1'b0, 1'b0, 16'h3A13);
+    end
+    $display("abort against completion: abort won %0d, drain won %0d, same cycle %0d", aborts_won, drains_won, collisions);
+    if (aborts_won == 0 || drains_won == 0 || collisions == 0) begin
+      fail("abort sweep missed the cycle of completion");
+    end
 
     // A write with k = 0 or 11 opens nothing
     cfg_write(8'h12, {1'b1, 11'd0, 4'd0, 16'h0BAD});
