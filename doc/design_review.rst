@@ -198,10 +198,11 @@ written and is now settled in the specification.
      - A PDU accepted for a slot before an abort is still read back after the
        abort's clear, and lands in the slot's next stripe.
      - S
-     - Each slot has a generation that an abort increments. Every staged,
-       read-back or in-flight update carries the generation of its header and
-       is dropped where it differs. The clear is the first-write map, so the
-       slot is free at once.
+     - Each slot gives a cancel pulse at an abort. Every staged, read-back or
+       in-flight update carries a cancelled bit, which every register that
+       holds or takes the update sets on its slot's pulse, and is dropped
+       where the bit is set. The clear is the first-write map, so the slot is
+       free at once.
      - ``bench:test=abort`` (abort during read-back, then reopen with a new
        TTAG and check its parity).
    * - C2

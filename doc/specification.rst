@@ -113,16 +113,18 @@ and MBIST immediate.
 2.4 Cancelling updates
 ----------------------
 
-Each slot has a 4-bit generation, which an abort increments. The header's
-lookup gives the PDU the slot's generation, and the PDU keeps it through
-staging, read-back and every pipeline stage. Where the generation differs
-from the slot's current one, the update writes nothing, counts no bytes and
-is not a forwarding source. An abort therefore cancels every update that was
-accepted for the slot before it, and the slot is FREE in the next cycle. The
-4-bit generation would alias only after 16 aborts of one slot while a single
-PDU for it waits in staging, which the two staging buffers and the verdict
-latency make impossible: a PDU leaves staging within about 530 cycles of its
-header, and an abort is one configuration command.
+Every update carries a cancelled bit from the header's lookup to its write in
+the banks. ``rpe_slots`` gives each slot a cancel pulse in every cycle in which
+the slot is freed: an abort of an OPEN slot, the end of its drain, and the
+first cycle of a clear. Every register that holds an update, in ``rpe_rx``,
+``rpe_stage``, ``rpe_gf_mul`` and the parity pipeline, sets the bit when its
+slot's pulse comes, whether the update waits there or moves on to the next
+register in that cycle. A header looked up in a pulse cycle starts with the bit
+set. An update whose bit is set writes nothing, counts no bytes and is not a
+forwarding source. An abort therefore cancels every update that was accepted
+for the slot before it, and the slot is FREE in the next cycle. The bit is
+sticky, so the cancel holds for any number of aborts, opens and drain ends
+while an update is in flight, and for as long as the update waits.
 
 3. Interfaces
 =============

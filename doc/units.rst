@@ -71,15 +71,30 @@ Signal                     Direction     Meaning
 ``lkp_hit``                slots to rx   an OPEN slot holds the TTAG
 ``lkp_slot[1:0]``          slots to rx   lowest such slot
 ``lkp_k[3:0]``             slots to rx   its k
-``lkp_gen[3:0]``           slots to rx   its generation
-``slot_gen[3:0][3:0]``     slots out     generation of every slot
+``lkp_cancel``             slots to rx   that slot's cancel pulse
+``slot_cancel[3:0]``       slots out     cancel pulse of every slot
 =========================  ============  ======================================
 
-The generation of a slot increments at every abort, at the end of its drain
-and at ``clear``. An update whose generation differs from its slot's current
-generation is dropped at every stage and counts no bytes. The increment at the
-end of a drain drops any update of a PDU that carried the count past ``k`` x
-4096, so such an update cannot reach the slot after it is opened again.
+``slot_cancel`` is 1 for a slot in the cycle of an abort of it while OPEN, in
+the cycle of ``drain_done`` for it, and in the first cycle of ``clear``. Each
+update carries a ``cancelled`` bit. ``rpe_rx`` loads it from ``lkp_cancel``
+with the lookup, and from then on every register that holds the update, or
+takes it from the register before, stores the old bit ORed with
+``slot_cancel`` of the update's slot in that cycle. These registers are listed
+below. ``rpe_parity`` treats an update whose bit is set as dead in every stage,
+and it counts no bytes. The pulse at the end of a drain cancels any update of a
+PDU that carried the count past ``k`` x 4096, so such an update cannot reach
+the slot after it is opened again.
+
+=======================  ==================================================
+Unit                     Registers with a ``cancelled`` bit
+=======================  ==================================================
+``rpe_rx``               lookup result, end token stages 2 and 3, ``pdu_*``
+``rpe_stage``            ten verdict entries, two read-back metadata entries,
+                         three read-back output entries
+``rpe_gf_mul``           head and spare entry, ``upd_*``
+``rpe_parity``           stages 1, 2 and 3
+=======================  ==================================================
 
 3.3 Read-back and update streams
 --------------------------------
@@ -92,7 +107,7 @@ Read-back signal       Meaning
 =====================  =================================================
 ``rb_valid rb_ready``  handshake, ``rpe_stage`` to ``rpe_gf_mul``
 ``rb_slot[1:0]``       slot
-``rb_gen[3:0]``        slot generation at the header
+``rb_cancelled``       the update is cancelled
 ``rb_strip[3:0]``      strip index, DATAO / 4096
 ``rb_word[7:0]``       parity word, DATAO bits 11:4 plus the word's offset
 ``rb_bytes[4:0]``      data bytes in this word, 1 to 16
@@ -101,7 +116,7 @@ Read-back signal       Meaning
 
 The update stream from ``rpe_gf_mul`` to ``rpe_parity`` carries the same
 fields, with ``upd_p[127:0]`` and ``upd_q[127:0]`` in place of the data, under
-the names ``upd_valid upd_ready upd_slot upd_gen upd_word upd_bytes``. With
+the names ``upd_valid upd_ready upd_slot upd_cancelled upd_word upd_bytes``. With
 ``LANES`` = 16 ``rpe_gf_mul`` takes one word per cycle, and with 8 one word
 every two cycles.
 
@@ -185,14 +200,14 @@ The four parity units have these ports, besides ``clk`` and ``rst_n``.
 ================  ==========================================================================
 Unit              Ports
 ================  ==========================================================================
-``rpe_slots``     ``clear cfg_valid cfg_addr cfg_data lkp_ttag lkp_hit lkp_slot lkp_k lkp_gen
-                  slot_gen coef_p coef_q wb_valid wb_slot wb_bytes slot_drain slot_ttag
-                  drain_done drain_slot map_clear``
-``rpe_gf_mul``    parameter ``LANES``, ``rb_valid rb_ready rb_slot rb_gen rb_strip rb_word
-                  rb_bytes rb_data coef_p coef_q upd_valid upd_ready upd_slot upd_gen
-                  upd_word upd_bytes upd_p upd_q``
-``rpe_parity``    ``upd_valid upd_ready upd_slot upd_gen upd_word upd_bytes upd_p upd_q
-                  slot_gen map_clear wb_valid wb_slot wb_bytes dr_req dr_slot dr_parity
+``rpe_slots``     ``clear cfg_valid cfg_addr cfg_data lkp_ttag lkp_hit lkp_slot lkp_k
+                  lkp_cancel slot_cancel coef_p coef_q wb_valid wb_slot wb_bytes
+                  slot_drain slot_ttag drain_done drain_slot map_clear``
+``rpe_gf_mul``    parameter ``LANES``, ``rb_valid rb_ready rb_slot rb_cancelled rb_strip
+                  rb_word rb_bytes rb_data coef_p coef_q slot_cancel upd_valid upd_ready
+                  upd_slot upd_cancelled upd_word upd_bytes upd_p upd_q``
+``rpe_parity``    ``upd_valid upd_ready upd_slot upd_cancelled upd_word upd_bytes upd_p upd_q
+                  slot_cancel map_clear wb_valid wb_slot wb_bytes dr_req dr_slot dr_parity
                   dr_word dr_grant dr_rvalid dr_rdata bank_ce bank_we bank_addr bank_wd
                   bank_rd pipe_idle``
 ``rpe_drain``     ``clear slot_drain slot_ttag dr_req dr_slot dr_parity dr_word dr_grant
@@ -241,7 +256,8 @@ Signal                     Direction           Meaning
 ``fill_data[127:0]``       rx to stage         the word
 ``pdu_valid``              rx to stage         verdict of a PDU that sent data words, in order
 ``pdu_pass``               rx to stage         the PDU passed
-``pdu_slot pdu_gen``       rx to stage         slot and generation at the header
+``pdu_slot``               rx to stage         slot found at the header
+``pdu_cancelled``          rx to stage         the PDU's updates are cancelled
 ``pdu_strip pdu_word``     rx to stage         DATAO bits 15:12 and 11:4
 ``pdu_last[7:0]``          rx to stage         staging address of the last word
 ``pdu_bytes[4:0]``         rx to stage         data bytes in the last word, 1 to 16

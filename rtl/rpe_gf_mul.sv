@@ -12,7 +12,7 @@ module rpe_gf_mul #(
   input  logic            rb_valid,
   output logic            rb_ready,
   input  logic [1:0]      rb_slot,
-  input  logic [3:0]      rb_gen,
+  input  logic            rb_cancelled,
   input  logic [3:0]      rb_strip,
   input  logic [7:0]      rb_word,
   input  logic [4:0]      rb_bytes,
@@ -20,11 +20,12 @@ module rpe_gf_mul #(
 
   input  logic [9:0][7:0] coef_p,
   input  logic [9:0][7:0] coef_q,
+  input  logic [3:0]      slot_cancel,
 
   output logic            upd_valid,
   input  logic            upd_ready,
   output logic [1:0]      upd_slot,
-  output logic [3:0]      upd_gen,
+  output logic            upd_cancelled,
   output logic [7:0]      upd_word,
   output logic [4:0]      upd_bytes,
   output logic [127:0]    upd_p,
@@ -35,7 +36,6 @@ module rpe_gf_mul #(
 
   typedef struct packed {
     logic [1:0]   slot;
-    logic [3:0]   gen;
     logic [7:0]   word;
     logic [4:0]   bytes;
     logic [7:0]   coef_p;
@@ -78,7 +78,6 @@ module rpe_gf_mul #(
   // Coefficients of the strip, chosen on entry
   always_comb begin
     incoming.slot = rb_slot;
-    incoming.gen = rb_gen;
     incoming.word = rb_word;
     incoming.bytes = rb_bytes;
     incoming.data = rb_data;
@@ -110,6 +109,37 @@ module rpe_gf_mul #(
     end
     if (take && head_valid && !head_pop) begin
       spare <= incoming;
+    end
+  end
+
+  // Cancelled bits of the two entries and the update register
+  logic head_cancelled;
+  logic spare_cancelled;
+  logic incoming_cancel;
+  logic head_cancel;
+  logic spare_cancel;
+  logic upd_cancel;
+
+  assign incoming_cancel = rb_cancelled || slot_cancel[rb_slot];
+  assign head_cancel = head_cancelled || slot_cancel[head.slot];
+  assign spare_cancel = spare_cancelled || slot_cancel[spare.slot];
+  assign upd_cancel = upd_cancelled || slot_cancel[upd_slot];
+
+  always_ff @(posedge clk) begin
+    if (!head_valid || head_pop) begin
+      head_cancelled <= spare_valid ? spare_cancel : incoming_cancel;
+    end else begin
+      head_cancelled <= head_cancel;
+    end
+    if (take && head_valid && !head_pop) begin
+      spare_cancelled <= incoming_cancel;
+    end else begin
+      spare_cancelled <= spare_cancel;
+    end
+    if (head_pop) begin
+      upd_cancelled <= head_cancel;
+    end else begin
+      upd_cancelled <= upd_cancel;
     end
   end
 
@@ -195,7 +225,6 @@ module rpe_gf_mul #(
   always_ff @(posedge clk) begin
     if (head_pop) begin
       upd_slot <= head.slot;
-      upd_gen <= head.gen;
       upd_word <= head.word;
       upd_bytes <= head.bytes;
     end

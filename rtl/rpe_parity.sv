@@ -10,13 +10,13 @@ module rpe_parity (
   input  logic              upd_valid,
   output logic              upd_ready,
   input  logic [1:0]        upd_slot,
-  input  logic [3:0]        upd_gen,
+  input  logic              upd_cancelled,
   input  logic [7:0]        upd_word,
   input  logic [4:0]        upd_bytes,
   input  logic [127:0]      upd_p,
   input  logic [127:0]      upd_q,
 
-  input  logic [3:0][3:0]   slot_gen,
+  input  logic [3:0]        slot_cancel,
   input  logic [3:0]        map_clear,
   output logic              wb_valid,
   output logic [1:0]        wb_slot,
@@ -42,7 +42,7 @@ module rpe_parity (
   // Stage registers: 1 read data, 2 XOR, 3 bank write
   logic              s1_valid;
   logic [1:0]        s1_slot;
-  logic [3:0]        s1_gen;
+  logic              s1_cancelled;
   logic [7:0]        s1_word;
   logic [4:0]        s1_bytes;
   logic [127:0]      s1_prod_p;
@@ -51,7 +51,7 @@ module rpe_parity (
 
   logic              s2_valid;
   logic [1:0]        s2_slot;
-  logic [3:0]        s2_gen;
+  logic              s2_cancelled;
   logic [7:0]        s2_word;
   logic [4:0]        s2_bytes;
   logic [127:0]      s2_prod_p;
@@ -62,7 +62,7 @@ module rpe_parity (
 
   logic              s3_valid;
   logic [1:0]        s3_slot;
-  logic [3:0]        s3_gen;
+  logic              s3_cancelled;
   logic [7:0]        s3_word;
   logic [4:0]        s3_bytes;
   logic [127:0]      s3_result_p;
@@ -70,16 +70,16 @@ module rpe_parity (
 
   logic [3:0][255:0] map_bits;
 
-  // Live updates: the generation still matches the slot's
+  // Live updates: no cancel pulse of the slot since the header's lookup
   logic upd_live;
   logic s1_live;
   logic s2_live;
   logic s3_live;
 
-  assign upd_live = upd_valid && upd_gen == slot_gen[upd_slot];
-  assign s1_live = s1_valid && s1_gen == slot_gen[s1_slot];
-  assign s2_live = s2_valid && s2_gen == slot_gen[s2_slot];
-  assign s3_live = s3_valid && s3_gen == slot_gen[s3_slot];
+  assign upd_live = upd_valid && !upd_cancelled;
+  assign s1_live = s1_valid && !s1_cancelled;
+  assign s2_live = s2_valid && !s2_cancelled;
+  assign s3_live = s3_valid && !s3_cancelled;
 
   // ==========================================================================
   // Bank arbiter
@@ -111,7 +111,7 @@ module rpe_parity (
 
   assign upd_joins_drain = !s1_valid && dr_req && (upd_bank == drain_bank[1:0] || upd_bank == drain_bank[1:0] - 2'd1);
   assign upd_blocked = (s3_live && write_bank == upd_bank) || (drain_forced && dr_req && drain_bank[1:0] == upd_bank) || upd_joins_drain;
-  // The generation check stays off the bank select path: a dead update still
+  // The cancel check stays off the bank select path: a cancelled update still
   // takes its read cycle, and stage 1 never sees it as valid.
   assign upd_issue = upd_valid && !upd_blocked;
   assign upd_ready = !upd_valid || !upd_blocked;
@@ -154,8 +154,8 @@ module rpe_parity (
 
   // The map lookup is split over stages 0 and 1. A bit can change between
   // the two halves only by a write of that word in the issue cycle, which the
-  // arbiter never lets meet a read of it, or by a map clear, which comes
-  // after the slot's generation has stepped and the update is dead.
+  // arbiter never lets meet a read of it, or by a map clear, which comes in
+  // the cycle after the slot's cancel pulse, when the update is cancelled.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -166,7 +166,7 @@ module rpe_parity (
 
   always_ff @(posedge clk) begin
     s1_slot <= upd_slot;
-    s1_gen <= upd_gen;
+    s1_cancelled <= upd_cancelled || slot_cancel[upd_slot];
     s1_word <= upd_word;
     s1_bytes <= upd_bytes;
     s1_prod_p <= upd_p;
@@ -226,7 +226,7 @@ module rpe_parity (
 
   always_ff @(posedge clk) begin
     s2_slot <= s1_slot;
-    s2_gen <= s1_gen;
+    s2_cancelled <= s1_cancelled || slot_cancel[s1_slot];
     s2_word <= s1_word;
     s2_bytes <= s1_bytes;
     s2_prod_p <= s1_prod_p;
@@ -260,7 +260,7 @@ module rpe_parity (
 
   always_ff @(posedge clk) begin
     s3_slot <= s2_slot;
-    s3_gen <= s2_gen;
+    s3_cancelled <= s2_cancelled || slot_cancel[s2_slot];
     s3_word <= s2_word;
     s3_bytes <= s2_bytes;
     for (int lane = 0; lane < 16; lane++) begin

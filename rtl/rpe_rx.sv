@@ -24,7 +24,8 @@ module rpe_rx (
   input  logic         lkp_hit,
   input  logic [1:0]   lkp_slot,
   input  logic [3:0]   lkp_k,
-  input  logic [3:0]   lkp_gen,
+  input  logic         lkp_cancel,
+  input  logic [3:0]   slot_cancel,
 
   output logic         word_valid,
   output logic         word_first,
@@ -46,7 +47,7 @@ module rpe_rx (
   output logic         pdu_valid,
   output logic         pdu_pass,
   output logic [1:0]   pdu_slot,
-  output logic [3:0]   pdu_gen,
+  output logic         pdu_cancelled,
   output logic [3:0]   pdu_strip,
   output logic [7:0]   pdu_word,
   output logic [7:0]   pdu_last,
@@ -203,7 +204,7 @@ module rpe_rx (
   logic        slot_hit;
   logic [1:0]  slot;
   logic [3:0]  slot_k;
-  logic [3:0]  slot_gen;
+  logic        lookup_cancelled;
 
   always_ff @(posedge clk) begin
     if (length_load) begin
@@ -212,7 +213,14 @@ module rpe_rx (
       slot_hit <= lkp_hit;
       slot <= lkp_slot;
       slot_k <= lkp_k;
-      slot_gen <= lkp_gen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (length_load) begin
+      lookup_cancelled <= lkp_cancel;
+    end else begin
+      lookup_cancelled <= lookup_cancelled || slot_cancel[slot];
     end
   end
 
@@ -424,7 +432,7 @@ module rpe_rx (
   logic [15:0]  end_ttag_2;
   logic [15:0]  end_datao_2;
   logic [1:0]   end_slot_2;
-  logic [3:0]   end_gen_2;
+  logic         end_cancelled_2;
   logic [3:0]   end_strip_2;
   logic [7:0]   end_word_2;
   logic [7:0]   end_last_2;
@@ -448,7 +456,6 @@ module rpe_rx (
       end_ttag_2 <= end_short_1 ? 16'd0 : ttag;
       end_datao_2 <= end_short_1 ? 16'd0 : datao[15:0];
       end_slot_2 <= slot;
-      end_gen_2 <= slot_gen;
       end_strip_2 <= datao[15:12];
       end_word_2 <= datao[11:4];
       end_last_2 <= datal_words_less;
@@ -462,7 +469,7 @@ module rpe_rx (
   logic [15:0]  end_ttag_3;
   logic [15:0]  end_datao_3;
   logic [1:0]   end_slot_3;
-  logic [3:0]   end_gen_3;
+  logic         end_cancelled_3;
   logic [3:0]   end_strip_3;
   logic [7:0]   end_word_3;
   logic [7:0]   end_last_3;
@@ -483,7 +490,6 @@ module rpe_rx (
       end_ttag_3 <= end_ttag_2;
       end_datao_3 <= end_datao_2;
       end_slot_3 <= end_slot_2;
-      end_gen_3 <= end_gen_2;
       end_strip_3 <= end_strip_2;
       end_word_3 <= end_word_2;
       end_last_3 <= end_last_2;
@@ -513,11 +519,29 @@ module rpe_rx (
       end_ttag_4 <= end_ttag_3;
       end_datao_4 <= end_datao_3;
       pdu_slot <= end_slot_3;
-      pdu_gen <= end_gen_3;
       pdu_strip <= end_strip_3;
       pdu_word <= end_word_3;
       pdu_last <= end_last_3;
       pdu_bytes <= end_bytes_3;
+    end
+  end
+
+  // Cancelled bits, loaded with the token and updated while held
+  always_ff @(posedge clk) begin
+    if (end_valid_1) begin
+      end_cancelled_2 <= lookup_cancelled || slot_cancel[slot];
+    end else begin
+      end_cancelled_2 <= end_cancelled_2 || slot_cancel[end_slot_2];
+    end
+    if (end_valid_2) begin
+      end_cancelled_3 <= end_cancelled_2 || slot_cancel[end_slot_2];
+    end else begin
+      end_cancelled_3 <= end_cancelled_3 || slot_cancel[end_slot_3];
+    end
+    if (end_valid_3) begin
+      pdu_cancelled <= end_cancelled_3 || slot_cancel[end_slot_3];
+    end else begin
+      pdu_cancelled <= pdu_cancelled || slot_cancel[pdu_slot];
     end
   end
 

@@ -83,7 +83,8 @@ module rpe_slice #(
   logic         lkp_hit;
   logic [1:0]   lkp_slot;
   logic [3:0]   lkp_k;
-  logic [3:0]   lkp_gen;
+  logic         lkp_cancel;
+  logic [3:0]   slot_cancel;
 
   logic         word_valid;
   logic         word_first;
@@ -104,7 +105,7 @@ module rpe_slice #(
   logic         pdu_valid;
   logic         pdu_pass;
   logic [1:0]   pdu_slot;
-  logic [3:0]   pdu_gen;
+  logic         pdu_cancelled;
   logic [3:0]   pdu_strip;
   logic [7:0]   pdu_word;
   logic [7:0]   pdu_last;
@@ -130,7 +131,8 @@ module rpe_slice #(
     .lkp_hit       (lkp_hit),
     .lkp_slot      (lkp_slot),
     .lkp_k         (lkp_k),
-    .lkp_gen       (lkp_gen),
+    .lkp_cancel    (lkp_cancel),
+    .slot_cancel   (slot_cancel),
     .word_valid    (word_valid),
     .word_first    (word_first),
     .word_last     (word_last),
@@ -148,7 +150,7 @@ module rpe_slice #(
     .pdu_valid     (pdu_valid),
     .pdu_pass      (pdu_pass),
     .pdu_slot      (pdu_slot),
-    .pdu_gen       (pdu_gen),
+    .pdu_cancelled (pdu_cancelled),
     .pdu_strip     (pdu_strip),
     .pdu_word      (pdu_word),
     .pdu_last      (pdu_last),
@@ -177,7 +179,7 @@ module rpe_slice #(
   logic              rb_valid;
   logic              rb_ready;
   logic [1:0]        rb_slot;
-  logic [3:0]        rb_gen;
+  logic              rb_cancelled;
   logic [3:0]        rb_strip;
   logic [7:0]        rb_word;
   logic [4:0]        rb_bytes;
@@ -203,7 +205,7 @@ module rpe_slice #(
     .pdu_valid     (pdu_valid),
     .pdu_pass      (pdu_pass),
     .pdu_slot      (pdu_slot),
-    .pdu_gen       (pdu_gen),
+    .pdu_cancelled (pdu_cancelled),
     .pdu_strip     (pdu_strip),
     .pdu_word      (pdu_word),
     .pdu_last      (pdu_last),
@@ -211,7 +213,7 @@ module rpe_slice #(
     .rb_valid      (rb_valid),
     .rb_ready      (rb_ready),
     .rb_slot       (rb_slot),
-    .rb_gen        (rb_gen),
+    .rb_cancelled  (rb_cancelled),
     .rb_strip      (rb_strip),
     .rb_word       (rb_word),
     .rb_bytes      (rb_bytes),
@@ -221,6 +223,7 @@ module rpe_slice #(
     .stg_addr      (stg_addr),
     .stg_wd        (stg_wd),
     .stg_rd        (stg_rd),
+    .slot_cancel   (slot_cancel),
     .idle          (stage_idle)
   );
 
@@ -228,7 +231,6 @@ module rpe_slice #(
   // Slots and multipliers
   // ==========================================================================
 
-  logic [3:0][3:0]   slot_gen;
   logic [9:0][7:0]   coef_p;
   logic [9:0][7:0]   coef_q;
   logic              wb_valid;
@@ -251,8 +253,8 @@ module rpe_slice #(
     .lkp_hit       (lkp_hit),
     .lkp_slot      (lkp_slot),
     .lkp_k         (lkp_k),
-    .lkp_gen       (lkp_gen),
-    .slot_gen      (slot_gen),
+    .lkp_cancel    (lkp_cancel),
+    .slot_cancel   (slot_cancel),
     .coef_p        (coef_p),
     .coef_q        (coef_q),
     .wb_valid      (wb_valid),
@@ -268,7 +270,7 @@ module rpe_slice #(
   logic              upd_valid;
   logic              upd_ready;
   logic [1:0]        upd_slot;
-  logic [3:0]        upd_gen;
+  logic              upd_cancelled;
   logic [7:0]        upd_word;
   logic [4:0]        upd_bytes;
   logic [127:0]      upd_p;
@@ -282,17 +284,18 @@ module rpe_slice #(
     .rb_valid      (rb_valid),
     .rb_ready      (rb_ready),
     .rb_slot       (rb_slot),
-    .rb_gen        (rb_gen),
+    .rb_cancelled  (rb_cancelled),
     .rb_strip      (rb_strip),
     .rb_word       (rb_word),
     .rb_bytes      (rb_bytes),
     .rb_data       (rb_data),
     .coef_p        (coef_p),
     .coef_q        (coef_q),
+    .slot_cancel   (slot_cancel),
     .upd_valid     (upd_valid),
     .upd_ready     (upd_ready),
     .upd_slot      (upd_slot),
-    .upd_gen       (upd_gen),
+    .upd_cancelled (upd_cancelled),
     .upd_word      (upd_word),
     .upd_bytes     (upd_bytes),
     .upd_p         (upd_p),
@@ -338,12 +341,12 @@ module rpe_slice #(
     .upd_valid     (upd_valid),
     .upd_ready     (upd_ready),
     .upd_slot      (upd_slot),
-    .upd_gen       (upd_gen),
+    .upd_cancelled (upd_cancelled),
     .upd_word      (upd_word),
     .upd_bytes     (upd_bytes),
     .upd_p         (upd_p),
     .upd_q         (upd_q),
-    .slot_gen      (slot_gen),
+    .slot_cancel   (slot_cancel),
     .map_clear     (map_clear),
     .wb_valid      (wb_valid),
     .wb_slot       (wb_slot),

@@ -16,8 +16,8 @@ module rpe_slots (
   output logic             lkp_hit,
   output logic [1:0]       lkp_slot,
   output logic [3:0]       lkp_k,
-  output logic [3:0]       lkp_gen,
-  output logic [3:0][3:0]  slot_gen,
+  output logic             lkp_cancel,
+  output logic [3:0]       slot_cancel,
 
   output logic [9:0][7:0]  coef_p,
   output logic [9:0][7:0]  coef_q,
@@ -154,19 +154,21 @@ module rpe_slots (
   // for drain nor left in DRAIN.
   assign do_drain = do_complete & ~do_abort & {4{!clear}};
 
+  // Every unit that holds an update ORs its slot's pulse into the update's
+  // cancelled bit, so the cancel holds for any number of aborts and opens
+  // while the update is in flight.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_cancel[s] = clear ? clear_start : (do_free[s] || do_abort[s]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
         state[s] <= FREE;
-        slot_gen[s] <= 4'd0;
-      end else if (clear) begin
+      end else if (clear || do_free[s] || do_abort[s]) begin
         state[s] <= FREE;
-        if (clear_start) begin
-          slot_gen[s] <= slot_gen[s] + 4'd1;
-        end
-      end else if (do_free[s] || do_abort[s]) begin
-        state[s] <= FREE;
-        slot_gen[s] <= slot_gen[s] + 4'd1;
       end else if (do_open[s]) begin
         state[s] <= OPEN;
       end else if (do_drain[s]) begin
@@ -197,8 +199,9 @@ module rpe_slots (
     end
   end
 
-  // First-write maps are cleared one cycle after the generation steps, so an
-  // update that sets a bit in that cycle is already dead and its bit goes.
+  // First-write maps are cleared in the cycle after the cancel pulse, so an
+  // update that sets a bit in that cycle is already cancelled and its bit
+  // goes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       map_clear <= 4'hF;
@@ -280,7 +283,8 @@ module rpe_slots (
     end
   end
 
+  // A header looked up in a cancel cycle starts cancelled
   assign lkp_k = k[lkp_slot];
-  assign lkp_gen = slot_gen[lkp_slot];
+  assign lkp_cancel = slot_cancel[lkp_slot];
 
 endmodule

@@ -18,7 +18,7 @@ module rpe_stage (
   input  logic               pdu_valid,
   input  logic               pdu_pass,
   input  logic [1:0]         pdu_slot,
-  input  logic [3:0]         pdu_gen,
+  input  logic               pdu_cancelled,
   input  logic [3:0]         pdu_strip,
   input  logic [7:0]         pdu_word,
   input  logic [7:0]         pdu_last,
@@ -27,7 +27,7 @@ module rpe_stage (
   output logic               rb_valid,
   input  logic               rb_ready,
   output logic [1:0]         rb_slot,
-  output logic [3:0]         rb_gen,
+  output logic               rb_cancelled,
   output logic [3:0]         rb_strip,
   output logic [7:0]         rb_word,
   output logic [4:0]         rb_bytes,
@@ -38,6 +38,8 @@ module rpe_stage (
   output logic [1:0][7:0]    stg_addr,
   output logic [1:0][127:0]  stg_wd,
   input  logic [1:0][127:0]  stg_rd,
+
+  input  logic [3:0]         slot_cancel,
 
   output logic               idle
 );
@@ -91,7 +93,17 @@ module rpe_stage (
   // has its last word in the eight-word input buffer or is filled in one of
   // the two staging buffers, which bounds the queue at 10 entries.
 
-  logic [31:0] verdict_entry [VERDICT_DEPTH];
+  typedef struct packed {
+    logic       pass;
+    logic [1:0] slot;
+    logic [3:0] strip;
+    logic [7:0] word;
+    logic [7:0] last;
+    logic [4:0] bytes;
+  } verdict_t;
+
+  verdict_t    verdict_entry [VERDICT_DEPTH];
+  logic [VERDICT_DEPTH-1:0] verdict_cancelled;
   logic [3:0]  verdict_read;
   logic [3:0]  verdict_write;
   logic [3:0]  verdict_count;
@@ -100,7 +112,7 @@ module rpe_stage (
   logic        judge;
   logic        judge_pass;
   logic [1:0]  judge_slot;
-  logic [3:0]  judge_gen;
+  logic        judge_cancelled;
   logic [3:0]  judge_strip;
   logic [7:0]  judge_word;
   logic [7:0]  judge_last;
@@ -114,10 +126,23 @@ module rpe_stage (
   );
 
   always_ff @(posedge verdict_clk) begin
-    verdict_entry[verdict_write] <= {pdu_pass, pdu_slot, pdu_gen, pdu_strip, pdu_word, pdu_last, pdu_bytes};
+    verdict_entry[verdict_write] <= {pdu_pass, pdu_slot, pdu_strip, pdu_word, pdu_last, pdu_bytes};
   end
 
-  assign {judge_pass, judge_slot, judge_gen, judge_strip, judge_word, judge_last, judge_bytes} = verdict_entry[verdict_read];
+  // Cancelled bits stay on the free-running clock, since every waiting
+  // entry takes its slot's cancel pulse.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < VERDICT_DEPTH; e++) begin
+      if (pdu_valid && verdict_write == 4'(e)) begin
+        verdict_cancelled[e] <= pdu_cancelled || slot_cancel[pdu_slot];
+      end else begin
+        verdict_cancelled[e] <= verdict_cancelled[e] || slot_cancel[verdict_entry[e].slot];
+      end
+    end
+  end
+
+  assign {judge_pass, judge_slot, judge_strip, judge_word, judge_last, judge_bytes} = verdict_entry[verdict_read];
+  assign judge_cancelled = verdict_cancelled[verdict_read] || slot_cancel[judge_slot];
   assign judge = (verdict_count != 4'd0) && filled[judge_buffer];
 
   always_ff @(posedge clk) begin
@@ -150,7 +175,7 @@ module rpe_stage (
   logic [1:0] queue_left;
 
   logic [1:0] meta_slot [2];
-  logic [3:0] meta_gen [2];
+  logic [1:0] meta_cancelled;
   logic [3:0] meta_strip [2];
   logic [7:0] meta_word [2];
   logic [7:0] meta_last [2];
@@ -182,11 +207,20 @@ module rpe_stage (
   always_ff @(posedge clk) begin
     if (queue_push) begin
       meta_slot[judge_buffer] <= judge_slot;
-      meta_gen[judge_buffer] <= judge_gen;
       meta_strip[judge_buffer] <= judge_strip;
       meta_word[judge_buffer] <= judge_word;
       meta_last[judge_buffer] <= judge_last;
       meta_bytes[judge_buffer] <= judge_bytes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (queue_push && judge_buffer == 1'(b)) begin
+        meta_cancelled[b] <= judge_cancelled;
+      end else begin
+        meta_cancelled[b] <= meta_cancelled[b] || slot_cancel[meta_slot[b]];
+      end
     end
   end
 
@@ -278,7 +312,17 @@ module rpe_stage (
   // Read-back buffer
   // ==========================================================================
 
-  logic [150:0] output_entry [OUTPUT_DEPTH];
+  typedef struct packed {
+    logic [1:0]   slot;
+    logic [3:0]   strip;
+    logic [7:0]   word;
+    logic [4:0]   bytes;
+    logic [127:0] data;
+  } output_t;
+
+  output_t      output_entry [OUTPUT_DEPTH];
+  logic [OUTPUT_DEPTH-1:0] output_cancelled;
+  logic         issued_cancelled;
   logic [1:0]   output_read;
   logic [1:0]   output_write;
   logic         output_pop;
@@ -292,7 +336,19 @@ module rpe_stage (
   // Read data is captured in the cycle after the read, without condition
   always_ff @(posedge clk) begin
     if (issued) begin
-      output_entry[output_write] <= {meta_slot[issued_buffer], meta_gen[issued_buffer], meta_strip[issued_buffer], captured_word, captured_bytes, stg_rd[issued_buffer]};
+      output_entry[output_write] <= {meta_slot[issued_buffer], meta_strip[issued_buffer], captured_word, captured_bytes, stg_rd[issued_buffer]};
+    end
+  end
+
+  assign issued_cancelled = meta_cancelled[issued_buffer] || slot_cancel[meta_slot[issued_buffer]];
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < OUTPUT_DEPTH; o++) begin
+      if (issued && output_write == 2'(o)) begin
+        output_cancelled[o] <= issued_cancelled;
+      end else begin
+        output_cancelled[o] <= output_cancelled[o] || slot_cancel[output_entry[o].slot];
+      end
     end
   end
 
@@ -313,7 +369,8 @@ module rpe_stage (
   end
 
   assign rb_valid = (output_count != 2'd0);
-  assign {rb_slot, rb_gen, rb_strip, rb_word, rb_bytes, rb_data} = output_entry[output_read];
+  assign {rb_slot, rb_strip, rb_word, rb_bytes, rb_data} = output_entry[output_read];
+  assign rb_cancelled = output_cancelled[output_read];
 
   assign idle = (busy == 2'b00) && !reading && !issued && (output_count == 2'd0) && (queue_count == 2'd0) && (verdict_count == 4'd0);
 

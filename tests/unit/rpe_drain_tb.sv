@@ -24,8 +24,8 @@ module rpe_drain_tb;
   logic              lkp_hit;
   logic [1:0]        lkp_slot;
   logic [3:0]        lkp_k;
-  logic [3:0]        lkp_gen;
-  logic [3:0][3:0]   slot_gen;
+  logic              lkp_cancel;
+  logic [3:0]        slot_cancel;
   logic [9:0][7:0]   coef_p;
   logic [9:0][7:0]   coef_q;
   logic              wb_valid;
@@ -40,7 +40,7 @@ module rpe_drain_tb;
   logic              upd_valid;
   logic              upd_ready;
   logic [1:0]        upd_slot;
-  logic [3:0]        upd_gen;
+  logic              upd_cancelled;
   logic [7:0]        upd_word;
   logic [4:0]        upd_bytes;
   logic [127:0]      upd_p;
@@ -95,7 +95,7 @@ module rpe_drain_tb;
 
   typedef struct {
     logic [1:0]   slot;
-    logic [3:0]   gen;
+    int           epoch;
     logic [7:0]   word;
     logic [4:0]   bytes;
     logic [127:0] p;
@@ -114,6 +114,21 @@ module rpe_drain_tb;
   int           model_bytes [4];
   int           model_k [4];
   logic [15:0]  model_ttag [4];
+
+  // The update source counts each slot's cancel pulses. An update is
+  // cancelled once a pulse of its slot has passed since it was made.
+  int           epoch [4] = '{0, 0, 0, 0};
+  int           upd_epoch = 0;
+
+  assign upd_cancelled = upd_epoch != epoch[upd_slot];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (slot_cancel[s]) begin
+        epoch[s] <= epoch[s] + 1;
+      end
+    end
+  end
 
   update_t      update_queue [$];
   drain_word_t  drain_queue [$];
@@ -148,7 +163,7 @@ module rpe_drain_tb;
     end else begin
 
       // Update source, with completion as rpe_slots counts it
-      if (upd_valid && upd_ready && upd_gen == slot_gen[upd_slot]) begin
+      if (upd_valid && upd_ready && !upd_cancelled) begin
         model_p[upd_slot][upd_word] ^= upd_p;
         model_q[upd_slot][upd_word] ^= upd_q;
         model_bytes[upd_slot] += int'(upd_bytes);
@@ -172,7 +187,7 @@ module rpe_drain_tb;
           item = update_queue.pop_front();
           upd_valid <= 1'b1;
           upd_slot <= item.slot;
-          upd_gen <= item.gen;
+          upd_epoch <= item.epoch;
           upd_word <= item.word;
           upd_bytes <= item.bytes;
           upd_p <= item.p;
@@ -250,7 +265,7 @@ module rpe_drain_tb;
   task automatic push_update(input int slot, input int word, input int bytes);
     update_t item;
     item.slot = 2'(slot);
-    item.gen = slot_gen[slot];
+    item.epoch = epoch[slot];
     item.word = 8'(word);
     item.bytes = 5'(bytes);
     item.p = {$urandom, $urandom, $urandom, $urandom};
@@ -295,7 +310,7 @@ module rpe_drain_tb;
     int cycles;
     int aborts_won;
     int drains_won;
-    logic [3:0] gen_before;
+    int epoch_before;
 
     clear = 1'b0;
     cfg_valid = 1'b0;
@@ -374,17 +389,17 @@ module rpe_drain_tb;
     end
     wait_drained();
 
-    // Abort: the slot is free at once, the generation steps, and a new
+    // Abort: the slot is free at once, one cancel pulse comes, and a new
     // stripe in it starts from zero
     open_slot(0, 16'hC000, 1);
     for (int w = 0; w < 100; w++) begin
       push_update(0, w, 16);
     end
     repeat (30) @(negedge clk);
-    gen_before = slot_gen[0];
+    epoch_before = epoch[0];
     abort_slot(0);
-    if (slot_gen[0] != gen_before + 4'd1) begin
-      fail("abort did not step the generation");
+    if (epoch[0] != epoch_before + 1) begin
+      fail("abort did not give one cancel pulse");
     end
     expect_state(0, 1'b0, 1'b0, 16'hC000);
     wait_drained();

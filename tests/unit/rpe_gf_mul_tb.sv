@@ -17,17 +17,18 @@ module rpe_gf_mul_tb #(
   logic            rb_valid;
   logic            rb_ready;
   logic [1:0]      rb_slot;
-  logic [3:0]      rb_gen;
+  logic            rb_cancelled;
   logic [3:0]      rb_strip;
   logic [7:0]      rb_word;
   logic [4:0]      rb_bytes;
   logic [127:0]    rb_data;
   logic [9:0][7:0] coef_p;
   logic [9:0][7:0] coef_q;
+  logic [3:0]      slot_cancel;
   logic            upd_valid;
   logic            upd_ready;
   logic [1:0]      upd_slot;
-  logic [3:0]      upd_gen;
+  logic            upd_cancelled;
   logic [7:0]      upd_word;
   logic [4:0]      upd_bytes;
   logic [127:0]    upd_p;
@@ -54,7 +55,8 @@ module rpe_gf_mul_tb #(
 
   typedef struct {
     logic [1:0]   slot;
-    logic [3:0]   gen;
+    logic         cancelled;
+    int           taken;
     logic [7:0]   word;
     logic [4:0]   bytes;
     logic [127:0] p;
@@ -70,19 +72,24 @@ module rpe_gf_mul_tb #(
   int       last_cycle = 0;
   int       send_percent = 100;
   int       ready_percent = 100;
+  int       cancel_permille = 0;
+  int       cancelled = 0;
+  int       last_cancel [4] = '{-1, -1, -1, -1};
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
       rb_valid <= 1'b0;
       upd_ready <= 1'b0;
+      slot_cancel <= 4'h0;
     end else begin
 
       // Read-back source
       if (rb_valid && rb_ready) begin
         product_t item;
         item.slot = rb_slot;
-        item.gen = rb_gen;
+        item.cancelled = rb_cancelled;
+        item.taken = cycle;
         item.word = rb_word;
         item.bytes = rb_bytes;
         for (int lane = 0; lane < 16; lane++) begin
@@ -95,20 +102,25 @@ module rpe_gf_mul_tb #(
       if (!rb_valid || rb_ready) begin
         rb_valid <= $urandom_range(99) < send_percent;
         rb_slot <= 2'($urandom);
-        rb_gen <= 4'($urandom);
+        rb_cancelled <= $urandom_range(99) < 10;
         rb_strip <= 4'($urandom_range(9));
         rb_word <= 8'($urandom);
         rb_bytes <= 5'($urandom_range(1, 16));
         rb_data <= {$urandom, $urandom, $urandom, $urandom};
       end
 
-      // Update sink
+      // Update sink: a word is cancelled if it came cancelled or its slot
+      // had a cancel pulse from the cycle it was taken up to the last cycle
       if (upd_valid && upd_ready) begin
         product_t item;
         item = expected.pop_front();
-        if (upd_slot !== item.slot || upd_gen !== item.gen || upd_word !== item.word || upd_bytes !== item.bytes || upd_p !== item.p || upd_q !== item.q) begin
-          $display("ERROR word %0d: P %h Q %h, expected P %h Q %h", received, upd_p, upd_q, item.p, item.q);
+        item.cancelled = item.cancelled || last_cancel[item.slot] >= item.taken;
+        if (upd_slot !== item.slot || upd_cancelled !== item.cancelled || upd_word !== item.word || upd_bytes !== item.bytes || upd_p !== item.p || upd_q !== item.q) begin
+          $display("ERROR word %0d: cancelled %b P %h Q %h, expected %b P %h Q %h", received, upd_cancelled, upd_p, upd_q, item.cancelled, item.p, item.q);
           errors++;
+        end
+        if (item.cancelled) begin
+          cancelled <= cancelled + 1;
         end
         if (received == 0) begin
           first_cycle <= cycle;
@@ -117,6 +129,14 @@ module rpe_gf_mul_tb #(
         received <= received + 1;
       end
       upd_ready <= $urandom_range(99) < ready_percent;
+
+      // Cancel pulses
+      for (int s = 0; s < 4; s++) begin
+        if (slot_cancel[s]) begin
+          last_cancel[s] = cycle;
+        end
+        slot_cancel[s] <= $urandom_range(999) < cancel_permille;
+      end
     end
   end
 
@@ -138,15 +158,21 @@ module rpe_gf_mul_tb #(
     rate_words = received;
     rate_cycles = last_cycle - first_cycle + 1;
 
-    // Random valid and ready
+    // Random valid, ready and cancel pulses
     send_percent = 70;
     ready_percent = 60;
+    cancel_permille = 15;
     repeat (4000) @(posedge clk);
+    cancel_permille = 0;
     send_percent = 0;
     ready_percent = 100;
     repeat (20) @(posedge clk);
 
-    $display("LANES %0d: %0d words in %0d cycles at full rate, %0d words in all", LANES, rate_words, rate_cycles, received);
+    $display("LANES %0d: %0d words in %0d cycles at full rate, %0d words in all, %0d cancelled", LANES, rate_words, rate_cycles, received, cancelled);
+    if (cancelled == 0 || cancelled == received) begin
+      $display("ERROR cancelled bit not exercised");
+      errors++;
+    end
     if (rate_words * (16 / LANES) < rate_cycles - 2) begin
       $display("ERROR rate below one word every %0d cycles", 16 / LANES);
       errors++;

@@ -19,12 +19,12 @@ module rpe_parity_tb;
   logic              upd_valid;
   logic              upd_ready;
   logic [1:0]        upd_slot;
-  logic [3:0]        upd_gen;
+  logic              upd_cancelled;
   logic [7:0]        upd_word;
   logic [4:0]        upd_bytes;
   logic [127:0]      upd_p;
   logic [127:0]      upd_q;
-  logic [3:0][3:0]   slot_gen;
+  logic [3:0]        slot_cancel;
   logic [3:0]        map_clear;
   logic              wb_valid;
   logic [1:0]        wb_slot;
@@ -62,7 +62,7 @@ module rpe_parity_tb;
 
   typedef struct {
     logic [1:0]   slot;
-    logic [3:0]   gen;
+    int           epoch;
     logic [7:0]   word;
     logic [4:0]   bytes;
     logic [127:0] p;
@@ -79,6 +79,13 @@ module rpe_parity_tb;
   logic [127:0] model_q [4][256];
   int           model_bytes [4];
   int           counted_bytes [4];
+
+  // The update source counts each slot's cancel pulses. An update is
+  // cancelled once a pulse of its slot has passed since it was made.
+  int           epoch [4];
+  int           upd_epoch;
+
+  assign upd_cancelled = upd_epoch != epoch[upd_slot];
 
   update_t      update_queue [$];
   read_t        read_queue [$];
@@ -109,7 +116,7 @@ module rpe_parity_tb;
 
       // Update source
       if (upd_valid && upd_ready) begin
-        if (upd_gen == slot_gen[upd_slot]) begin
+        if (!upd_cancelled) begin
           model_p[upd_slot][upd_word] ^= upd_p;
           model_q[upd_slot][upd_word] ^= upd_q;
           model_bytes[upd_slot] += int'(upd_bytes);
@@ -124,7 +131,7 @@ module rpe_parity_tb;
           item = update_queue.pop_front();
           upd_valid <= 1'b1;
           upd_slot <= item.slot;
-          upd_gen <= item.gen;
+          upd_epoch <= item.epoch;
           upd_word <= item.word;
           upd_bytes <= item.bytes;
           upd_p <= item.p;
@@ -186,20 +193,29 @@ module rpe_parity_tb;
     end
   end
 
-  // Abort, as rpe_slots does it: the generation steps, then the map clears
+  // Abort, as rpe_slots does it: a cancel pulse, then the map clear in the
+  // next cycle. The model forgets the slot a cycle later, after the last
+  // update that the pulse did not cancel.
   int abort_request = -1;
+  int abort_pulse = -1;
   int abort_clear = -1;
 
   always @(posedge clk) begin
+    slot_cancel <= 4'h0;
     map_clear <= 4'h0;
+    abort_pulse <= -1;
     abort_clear <= -1;
     if (abort_request >= 0) begin
-      slot_gen[abort_request] <= slot_gen[abort_request] + 4'd1;
-      abort_clear <= abort_request;
+      slot_cancel[abort_request] <= 1'b1;
+      abort_pulse <= abort_request;
       abort_request = -1;
     end
+    if (abort_pulse >= 0) begin
+      epoch[abort_pulse] <= epoch[abort_pulse] + 1;
+      map_clear[abort_pulse] <= 1'b1;
+      abort_clear <= abort_pulse;
+    end
     if (abort_clear >= 0) begin
-      map_clear[abort_clear] <= 1'b1;
       for (int w = 0; w < 256; w++) begin
         model_p[abort_clear][w] = '0;
         model_q[abort_clear][w] = '0;
@@ -217,7 +233,7 @@ module rpe_parity_tb;
   function automatic update_t make_update(input int slot, input int word);
     update_t item;
     item.slot = 2'(slot);
-    item.gen = slot_gen[slot];
+    item.epoch = epoch[slot];
     item.word = 8'(word);
     item.bytes = 5'(1 + $urandom_range(15));
     item.p = {$urandom, $urandom, $urandom, $urandom};
@@ -280,8 +296,9 @@ module rpe_parity_tb;
 
     upd_valid = 1'b0;
     dr_req = 1'b0;
-    slot_gen = '0;
+    upd_epoch = 0;
     for (int s = 0; s < 4; s++) begin
+      epoch[s] = 0;
       model_bytes[s] = 0;
       counted_bytes[s] = 0;
       for (int w = 0; w < 256; w++) begin
@@ -352,7 +369,7 @@ module rpe_parity_tb;
     end
     report("random, 12 words per slot");
 
-    // Abort with updates in flight: nothing of the old generation remains
+    // Abort with updates in flight: nothing of the cancelled updates remains
     for (int i = 0; i < 64; i++) begin
       push_update(2, i % 8);
     end
