@@ -125,8 +125,14 @@ module rpe_stage (
     .gated_clk   (verdict_clk)
   );
 
+  // Entries are written one by one. With an indexed write, synthesis
+  // rounds the array up to a power of two once each entry's slot is read.
   always_ff @(posedge verdict_clk) begin
-    verdict_entry[verdict_write] <= {pdu_pass, pdu_slot, pdu_strip, pdu_word, pdu_last, pdu_bytes};
+    for (int e = 0; e < VERDICT_DEPTH; e++) begin
+      if (verdict_write == 4'(e)) begin
+        verdict_entry[e] <= {pdu_pass, pdu_slot, pdu_strip, pdu_word, pdu_last, pdu_bytes};
+      end
+    end
   end
 
   // Cancelled bits stay on the free-running clock, since every waiting
@@ -333,10 +339,13 @@ module rpe_stage (
   assign captured_bytes = (issued_address == meta_last[issued_buffer]) ? meta_bytes[issued_buffer] : 5'd16;
   assign output_pop = rb_valid && rb_ready;
 
-  // Read data is captured in the cycle after the read, without condition
+  // Read data is captured in the cycle after the read, without condition.
+  // Entries are written one by one, as the verdict entries are.
   always_ff @(posedge clk) begin
-    if (issued) begin
-      output_entry[output_write] <= {meta_slot[issued_buffer], meta_strip[issued_buffer], captured_word, captured_bytes, stg_rd[issued_buffer]};
+    for (int o = 0; o < OUTPUT_DEPTH; o++) begin
+      if (issued && output_write == 2'(o)) begin
+        output_entry[o] <= {meta_slot[issued_buffer], meta_strip[issued_buffer], captured_word, captured_bytes, stg_rd[issued_buffer]};
+      end
     end
   end
 

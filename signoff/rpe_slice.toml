@@ -70,11 +70,3 @@ reason = "bits 30 to 20 of a configuration write are reserved in every slice reg
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the slice has no logic that depends on test mode, since its clock gates take scan_en and no register has an asynchronous reset to bypass; the pin is kept so that every slice port of the specification exists"
-
-# ============================================================================
-# Coverage exclusions
-# ============================================================================
-[[coverage.exclude]]
-module = "rpe_slots"
-text   = ["if (clear_start) begin"]
-reason = "clear is a one-cycle pulse: rpe_mbist raises it in the cycle after the request falls, when its own state is already back in IDLE, so clear_q is 0 whenever clear is 1 and the path with clear but no clear_start cannot occur"
