@@ -117,10 +117,10 @@ Every update carries a cancelled bit from the header's lookup to its write in
 the banks. ``rpe_slots`` gives each slot a cancel pulse in every cycle in which
 the slot is freed: an abort of an OPEN slot, the end of its drain, and the
 first cycle of a clear. Every register that holds an update, in ``rpe_rx``,
-``rpe_stage``, ``rpe_gf_mul`` and the parity pipeline, sets the bit when its
-slot's pulse comes, whether the update waits there or moves on to the next
-register in that cycle. A header looked up in a pulse cycle starts with the bit
-set. An update whose bit is set writes nothing, counts no bytes and is not a
+``rpe_stage``, ``rpe_gf_mul`` and the parity pipeline, takes the bit ORed with
+the pulse of the update's slot, both while the update waits there and as it
+moves on from the register before, so no pulse is missed. A header looked up in
+a pulse cycle starts with the bit set. An update whose bit is set writes nothing, counts no bytes and is not a
 forwarding source. An abort therefore cancels every update that was accepted
 for the slot before it, and the slot is FREE in the next cycle. The bit is
 sticky, so the cancel holds for any number of aborts, opens and drain ends
