@@ -24,8 +24,8 @@ module rpe_drain_tb;
   logic              lkp_hit;
   logic [1:0]        lkp_slot;
   logic [3:0]        lkp_k;
-  logic [3:0]        lkp_gen;
-  logic [3:0][3:0]   slot_gen;
+  logic              lkp_cancel;
+  logic [3:0]        slot_cancel;
   logic [9:0][7:0]   coef_p;
   logic [9:0][7:0]   coef_q;
   logic              wb_valid;
@@ -40,7 +40,7 @@ module rpe_drain_tb;
   logic              upd_valid;
   logic              upd_ready;
   logic [1:0]        upd_slot;
-  logic [3:0]        upd_gen;
+  logic              upd_cancelled;
   logic [7:0]        upd_word;
   logic [4:0]        upd_bytes;
   logic [127:0]      upd_p;
@@ -95,7 +95,7 @@ module rpe_drain_tb;
 
   typedef struct {
     logic [1:0]   slot;
-    logic [3:0]   gen;
+    int           epoch;
     logic [7:0]   word;
     logic [4:0]   bytes;
     logic [127:0] p;
@@ -115,6 +115,21 @@ module rpe_drain_tb;
   int           model_k [4];
   logic [15:0]  model_ttag [4];
 
+  // The update source counts each slot's cancel pulses. An update is
+  // cancelled once a pulse of its slot has passed since it was made.
+  int           epoch [4] = '{0, 0, 0, 0};
+  int           upd_epoch = 0;
+
+  assign upd_cancelled = upd_epoch != epoch[upd_slot];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (slot_cancel[s]) begin
+        epoch[s] <= epoch[s] + 1;
+      end
+    end
+  end
+
   update_t      update_queue [$];
   drain_word_t  drain_queue [$];
 
@@ -125,6 +140,10 @@ module rpe_drain_tb;
   int  words_out = 0;
   int  first_word_cycle = -1;
   int  last_word_cycle = 0;
+  bit  collect = 1'b0;
+  int  collisions = 0;
+
+  drain_word_t  collected [$];
 
   task automatic fail(input string message);
     $display("ERROR at cycle %0d: %s", cycle, message);
@@ -144,7 +163,7 @@ module rpe_drain_tb;
     end else begin
 
       // Update source, with completion as rpe_slots counts it
-      if (upd_valid && upd_ready && upd_gen == slot_gen[upd_slot]) begin
+      if (upd_valid && upd_ready && !upd_cancelled) begin
         model_p[upd_slot][upd_word] ^= upd_p;
         model_q[upd_slot][upd_word] ^= upd_q;
         model_bytes[upd_slot] += int'(upd_bytes);
@@ -168,7 +187,7 @@ module rpe_drain_tb;
           item = update_queue.pop_front();
           upd_valid <= 1'b1;
           upd_slot <= item.slot;
-          upd_gen <= item.gen;
+          upd_epoch <= item.epoch;
           upd_word <= item.word;
           upd_bytes <= item.bytes;
           upd_p <= item.p;
@@ -185,7 +204,13 @@ module rpe_drain_tb;
         if (ready_low >= 3) begin
           fail("drain word presented after the advance stop");
         end
-        if (drain_queue.size() == 0) begin
+        if (collect) begin
+          expected.data = drn_data;
+          expected.last = drn_last;
+          expected.parity = drn_parity;
+          expected.ttag = drn_ttag;
+          collected.push_back(expected);
+        end else if (drain_queue.size() == 0) begin
           fail("unexpected drain word");
         end else begin
           expected = drain_queue.pop_front();
@@ -198,6 +223,9 @@ module rpe_drain_tb;
         end
         last_word_cycle <= cycle;
         words_out <= words_out + 1;
+      end
+      if (u_slots.do_abort[1] && u_slots.do_complete[1]) begin
+        collisions <= collisions + 1;
       end
       ready_low <= drn_ready_pin ? 0 : ready_low + 1;
       drn_ready_pin <= $urandom_range(99) < ready_percent;
@@ -237,7 +265,7 @@ module rpe_drain_tb;
   task automatic push_update(input int slot, input int word, input int bytes);
     update_t item;
     item.slot = 2'(slot);
-    item.gen = slot_gen[slot];
+    item.epoch = epoch[slot];
     item.word = 8'(word);
     item.bytes = 5'(bytes);
     item.p = {$urandom, $urandom, $urandom, $urandom};
@@ -280,7 +308,9 @@ module rpe_drain_tb;
 
   initial begin
     int cycles;
-    logic [3:0] gen_before;
+    int aborts_won;
+    int drains_won;
+    int epoch_before;
 
     clear = 1'b0;
     cfg_valid = 1'b0;
@@ -359,23 +389,76 @@ module rpe_drain_tb;
     end
     wait_drained();
 
-    // Abort: the slot is free at once, the generation steps, and a new
+    // Abort: the slot is free at once, one cancel pulse comes, and a new
     // stripe in it starts from zero
     open_slot(0, 16'hC000, 1);
     for (int w = 0; w < 100; w++) begin
       push_update(0, w, 16);
     end
     repeat (30) @(negedge clk);
-    gen_before = slot_gen[0];
+    epoch_before = epoch[0];
     abort_slot(0);
-    if (slot_gen[0] != gen_before + 4'd1) begin
-      fail("abort did not step the generation");
+    if (epoch[0] != epoch_before + 1) begin
+      fail("abort did not give one cancel pulse");
     end
     expect_state(0, 1'b0, 1'b0, 16'hC000);
     wait_drained();
     open_slot(0, 16'hC001, 1);
     push_strip(0);
     wait_drained();
+
+    // An abort that meets the completion of its stripe: either the abort
+    // wins and nothing drains, or the stripe drains whole under its TTAG.
+    // The offset sweep puts the abort before, in and after the cycle of
+    // completion.
+    aborts_won = 0;
+    drains_won = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      open_slot(1, 16'h3A12, 1);
+      for (int w = 0; w < 255; w++) begin
+        push_update(1, w, 16);
+      end
+      while (update_queue.size() > 0 || !pipe_idle) begin
+        @(negedge clk);
+      end
+      model_k[1] = 0;
+      collect = 1'b1;
+      push_update(1, 255, 16);
+      repeat (offset) @(negedge clk);
+      abort_slot(1);
+      while (!parity_idle) begin
+        @(negedge clk);
+      end
+      repeat (8) @(negedge clk);
+      collect = 1'b0;
+      expect_state(1, 1'b0, 1'b0, 16'h3A12);
+      if (collected.size() == 0) begin
+        aborts_won++;
+      end else if (collected.size() == 512) begin
+        drains_won++;
+        for (int i = 0; i < 512; i++) begin
+          drain_word_t item;
+          item = collected[i];
+          if (item.data !== (i < 256 ? model_p[1][i % 256] : model_q[1][i % 256]) || item.last !== (i % 256 == 255) || item.parity !== (i >= 256) || item.ttag !== 16'h3A12) begin
+            fail($sformatf("offset %0d: drain word %0d of an abort that met completion is %h", offset, i, item.data));
+            break;
+          end
+        end
+      end else begin
+        fail($sformatf("offset %0d: %0d drain words after an abort that met completion", offset, collected.size()));
+      end
+      collected.delete();
+
+      // The slot opens again and is freed by its own drain
+      open_slot(1, 16'h3A13, 1);
+      push_strip(1);
+      wait_drained();
+      expect_state(1, 1'b0, 1'b0, 16'h3A13);
+    end
+    $display("abort against completion: abort won %0d, drain won %0d, same cycle %0d", aborts_won, drains_won, collisions);
+    if (aborts_won == 0 || drains_won == 0 || collisions == 0) begin
+      fail("abort sweep missed the cycle of completion");
+    end
 
     // A write with k = 0 or 11 opens nothing
     cfg_write(8'h12, {1'b1, 11'd0, 4'd0, 16'h0BAD});
