@@ -53,6 +53,7 @@ parity: $(BUILD)/rpe_parity_tb/rpe_parity_tb
 	grep -q '^PASS rpe_parity_tb' $(BUILD)/rpe_parity_tb.log
 
 $(BUILD)/rpe_parity_tb/rpe_parity_tb: $(PARITY_FILES)
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module rpe_parity_tb -Mdir $(BUILD)/rpe_parity_tb -o rpe_parity_tb $(PARITY_FILES)
 
 # Slots, banks and drain together
@@ -61,6 +62,7 @@ drain: $(BUILD)/rpe_drain_tb/rpe_drain_tb
 	grep -q '^PASS rpe_drain_tb' $(BUILD)/rpe_drain_tb.log
 
 $(BUILD)/rpe_drain_tb/rpe_drain_tb: $(DRAIN_FILES)
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module rpe_drain_tb -Mdir $(BUILD)/rpe_drain_tb -o rpe_drain_tb $(DRAIN_FILES)
 
 # Multipliers at 16 and 8 lanes
@@ -71,6 +73,7 @@ gf_mul: $(BUILD)/rpe_gf_mul_tb_16/rpe_gf_mul_tb $(BUILD)/rpe_gf_mul_tb_8/rpe_gf_
 	done
 
 $(BUILD)/rpe_gf_mul_tb_%/rpe_gf_mul_tb: $(GF_MUL_FILES)
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) -GLANES=$* --top-module rpe_gf_mul_tb -Mdir $(BUILD)/rpe_gf_mul_tb_$* -o rpe_gf_mul_tb $(GF_MUL_FILES)
 
 # Digest split in Icarus
