@@ -131,6 +131,8 @@ module rpe_slice_tb;
   logic    ready_previous = 1'b0;
   int      headers_sent = 0;
   longint  last_beat_cycles[$];
+  longint  first_sub_beat_cycle = 0;
+  longint  last_sub_beat_cycle = 0;
   logic    measured_flags[$];
   longint  last_activity = 0;
 
@@ -145,6 +147,7 @@ module rpe_slice_tb;
       last_activity = cycle;
       if (in_last) begin
         last_beat_cycles.push_back(cycle);
+        last_sub_beat_cycle = cycle;
         tx_current = null;
       end else begin
         tx_index++;
@@ -171,6 +174,7 @@ module rpe_slice_tb;
           void'(model.receive(tx_current.bytes));
           measured_flags.push_back(tx_current.measured);
           header_cycles.push_back(cycle);
+          first_sub_beat_cycle = cycle + 1;
           headers_sent++;
         end
         in_valid <= 1'b1;
@@ -195,15 +199,19 @@ module rpe_slice_tb;
   // ==========================================================================
 
   // Writes leave one per cycle. After a reset they wait for in_ready, because
-  // the slice takes no write while its logic is still in reset.
+  // the slice takes no write while its logic is still in reset. A test can
+  // hold the queue until cfg_not_before, and can keep a write from the model
+  // when the slice may take it either way.
   typedef struct packed {
     logic [7:0]  addr;
     logic [31:0] data;
+    logic        modelled;
   } cfg_write_t;
 
   cfg_write_t cfg_queue[$];
   longint     cfg_cycle[256];
   longint     last_cfg_cycle = 0;
+  longint     cfg_not_before = 0;
   logic       cfg_wait_ready = 1'b0;
 
   initial begin
@@ -217,12 +225,14 @@ module rpe_slice_tb;
     if (cfg_wait_ready && in_ready) begin
       cfg_wait_ready <= 1'b0;
     end
-    if (rst_n && cfg_queue.size() > 0 && (!cfg_wait_ready || in_ready)) begin
+    if (rst_n && cfg_queue.size() > 0 && (!cfg_wait_ready || in_ready) && cycle >= cfg_not_before) begin
       write = cfg_queue.pop_front();
       cfg_valid <= 1'b1;
       cfg_addr  <= write.addr;
       cfg_data  <= write.data;
-      model.cfg_write(write.addr, write.data);
+      if (write.modelled) begin
+        model.cfg_write(write.addr, write.data);
+      end
       cfg_cycle[write.addr] = cycle + 1;
       last_cfg_cycle = cycle + 1;
     end else begin
@@ -232,10 +242,11 @@ module rpe_slice_tb;
     end
   end
 
-  function automatic void cfg_write(logic [7:0] addr, logic [31:0] data);
+  function automatic void cfg_write(logic [7:0] addr, logic [31:0] data, logic modelled = 1'b1);
     cfg_write_t write;
     write.addr = addr;
     write.data = data;
+    write.modelled = modelled;
     cfg_cycle[addr] = 64'h7FFF_FFFF_FFFF_0000;
     cfg_queue.push_back(write);
   endfunction
@@ -342,14 +353,36 @@ module rpe_slice_tb;
   int           drain_words_seen = 0;
   longint       drain_start_cycles[$];
 
+  // In a race case the wrong words are counted, and the case reports the
+  // first of them once, since a wrong stripe gives up to 512.
+  logic         race_active = 1'b0;
+  logic [15:0]  race_ttag = '0;
+  int           race_ttag_words = 0;
+  int           race_wrong_words = 0;
+  string        race_first_wrong;
+
+  function automatic void drain_mismatch(string message);
+    if (!race_active) begin
+      fail(message);
+    end else begin
+      race_wrong_words++;
+      if (race_wrong_words == 1) begin
+        race_first_wrong = message;
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
     drain_word_t expected;
 
     if (check_enable && drn_valid) begin
       last_activity = cycle;
       drain_words_seen++;
+      if (race_active && drn_ttag == race_ttag) begin
+        race_ttag_words++;
+      end
       if (model.drain_words_pending() == 0) begin
-        fail($sformatf("drain word with none expected: ttag %h parity %0b", drn_ttag, drn_parity));
+        drain_mismatch($sformatf("drain word with none expected: ttag %h parity %0b", drn_ttag, drn_parity));
       end else begin
         if (model.drain_position == 0) begin
           drain_start_cycles.push_back(cycle);
@@ -357,9 +390,9 @@ module rpe_slice_tb;
         expected = model.next_drain_word();
         if (drn_data !== expected.data || drn_last !== expected.last
             || drn_parity !== expected.parity || drn_ttag !== expected.ttag) begin
-          fail($sformatf("drain word %0d: got ttag %h parity %0b last %0b data %h, expected ttag %h parity %0b last %0b data %h",
-                         drain_words_seen, drn_ttag, drn_parity, drn_last, drn_data,
-                         expected.ttag, expected.parity, expected.last, expected.data));
+          drain_mismatch($sformatf("drain word %0d: got ttag %h parity %0b last %0b data %h, expected ttag %h parity %0b last %0b data %h",
+                                   drain_words_seen, drn_ttag, drn_parity, drn_last, drn_data,
+                                   expected.ttag, expected.parity, expected.last, expected.data));
         end
       end
     end
@@ -1282,6 +1315,200 @@ module rpe_slice_tb;
     pdu = new_pdu(ttag, 0, 0, STRIP_BYTES);
     send(pdu);
     wait_idle();
+
+    // Races of an abort with completion and with read-back
+    vrd_stop_pct = 0;
+    drn_stop_pct = 0;
+    abort_at_completion();
+    abort_many_in_flight();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Abort races
+  // --------------------------------------------------------------------------
+
+  localparam logic [15:0] COMPLETION_TTAG = 16'h3A12;
+  localparam logic [15:0] IN_FLIGHT_TTAG  = 16'hA000;
+  localparam logic [15:0] LAST_OPEN_TTAG  = 16'hB000;
+
+  int race_errors = 0;
+
+  function automatic void race_begin(logic [15:0] ttag);
+    race_active = 1'b1;
+    race_ttag = ttag;
+    race_ttag_words = 0;
+    race_wrong_words = 0;
+    race_errors = errors;
+  endfunction
+
+  // The expected outputs, or a pause in traffic that shows they are not coming
+  task automatic race_settle(int pause = 1000);
+    while (!(model.quiet() && sender_empty() && cfg_queue.size() == 0) && cycle - last_activity < pause) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // A failed case leaves the slice and the model apart, so both are reset
+  // before the next one.
+  task automatic race_end(string name);
+    race_settle();
+    race_active = 1'b0;
+    idle_check = 1'b1;
+    if (!model.quiet()) begin
+      fail($sformatf("%s: %0d verdicts and %0d drain words never came", name,
+                     model.verdicts_pending(), model.drain_words_pending()));
+    end
+    if (race_wrong_words > 0) begin
+      fail($sformatf("%s: %0d drain words wrong, the first: %s", name, race_wrong_words, race_first_wrong));
+    end
+    if (errors != race_errors) begin
+      apply_reset(8);
+      wait_ready();
+    end
+  endtask
+
+  // The model completed the stripe, but the slice let the abort win.
+  function automatic void model_cancel_drain(int slot);
+    for (int i = 0; i < model.drain_order.size(); i++) begin
+      if (model.drain_order[i] == slot) begin
+        model.drain_order.delete(i);
+        break;
+      end
+    end
+    model.clear_slot(slot);
+  endfunction
+
+  function automatic logic [15:0] take_ttag_except(logic [15:0] a, logic [15:0] b);
+    logic [15:0] ttag;
+    do begin
+      ttag = take_ttag();
+    end while (ttag == a || ttag == b);
+    return ttag;
+  endfunction
+
+  // SLOT[0] holds words 0 to 254 of TTAG 0x3A12, and a one-word PDU for word
+  // 255 completes it. Its abort comes 0 to 40 cycles after that PDU's last
+  // sub-beat, and an open with a new TTAG in the next cycle. The write goes
+  // past the model, which cannot tell which of the two the slice takes.
+  // Either the abort wins, with no drain of 0x3A12 and the open taken, or
+  // the completion wins, with the whole parity drained and both writes
+  // ignored. The new stripe must then drain its own parity and free the slot.
+  task automatic abort_at_completion();
+    rpe_pdu      pdu;
+    logic [15:0] ttag_new;
+    longint      start;
+    longint      last;
+    longint      abort_cycle;
+    string       name;
+    string       outcomes;
+
+    outcomes = "";
+    for (int offset = 0; offset <= 40; offset++) begin
+      name = $sformatf("abort of SLOT[0] %0d cycles after its completing sub-beat", offset);
+
+      // Words 0 to 254
+      cfg_write(ADDR_SLOT + 8'd0, slot_word(1'b1, 1, COMPLETION_TTAG));
+      cfg_flush();
+      wait_cycles(CFG_SETTLE);
+      pdu = new_pdu(COMPLETION_TTAG, 0, 0, STRIP_BYTES - 16);
+      send(pdu);
+      wait_idle();
+
+      // Word 255 from a set cycle, the abort and the open at the offset
+      ttag_new = take_ttag_except(COMPLETION_TTAG, COMPLETION_TTAG);
+      pdu = new_pdu(COMPLETION_TTAG, 0, STRIP_BYTES - 16, 16);
+      send(pdu);
+      start = cycle + 4;
+      tx_queue[0].not_before = start;
+      last = start + sub_beat_count(tx_queue[0].bytes);
+      race_begin(COMPLETION_TTAG);
+      idle_check = 1'b0;
+      cfg_not_before = last + offset - 1;
+      cfg_write(ADDR_SLOT + 8'd0, slot_word(1'b0, 0, 16'h0000), 1'b0);
+      cfg_write(ADDR_SLOT + 8'd0, slot_word(1'b1, 1, ttag_new), 1'b0);
+      cfg_flush();
+      cfg_not_before = 0;
+      abort_cycle = last_cfg_cycle - 1;
+      while (!sender_empty() || model.verdicts_pending() > 0) begin
+        @(posedge clk);
+      end
+      if (abort_cycle - last_sub_beat_cycle != offset) begin
+        fail($sformatf("%s: the abort came %0d cycles after the sub-beat", name, abort_cycle - last_sub_beat_cycle));
+      end
+
+      // A drain starts within a few cycles of the completion.
+      while (race_ttag_words == 0 && cycle < abort_cycle + 100) begin
+        @(posedge clk);
+      end
+      outcomes = {outcomes, (race_ttag_words == 0) ? "a" : "c"};
+      if (race_ttag_words == 0) begin
+        model_cancel_drain(0);
+        model.cfg_write(ADDR_SLOT + 8'd0, slot_word(1'b1, 1, ttag_new));
+      end else begin
+        race_settle();
+        if (race_ttag_words != 2 * WORDS) begin
+          fail($sformatf("%s: %0d drain words of %h, expected none or %0d", name, race_ttag_words,
+                         COMPLETION_TTAG, 2 * WORDS));
+        end
+        cfg_write(ADDR_SLOT + 8'd0, slot_word(1'b1, 1, ttag_new));
+        cfg_flush();
+        wait_cycles(CFG_SETTLE);
+      end
+      idle_check = 1'b1;
+
+      // The new stripe
+      pdu = new_pdu(ttag_new, 0, 0, STRIP_BYTES);
+      send(pdu);
+      race_end(name);
+      wait_idle();
+    end
+    $display("abort at completion, offsets 0 to 40 (a abort won, c completion won): %s", outcomes);
+  endtask
+
+  // SLOT[1] is open with TTAG 0xA000, and a 4 KiB PDU for it arrives. From
+  // the cycle after its second sub-beat, one write per cycle aborts SLOT[1]
+  // and opens it again with a new TTAG, the last time with 0xB000, so that
+  // the PDU is read back after every abort. It must pass by its digest and
+  // count nowhere, and 0xB000's stripe must drain 0xB000's PDU alone. The
+  // abort counts lie on both sides of 16 and 32.
+  task automatic abort_many_in_flight();
+    int          counts[6] = '{15, 16, 17, 31, 32, 33};
+    rpe_pdu      pdu;
+    logic [15:0] ttag;
+    longint      start;
+    string       name;
+
+    foreach (counts[c]) begin
+      name = $sformatf("%0d aborts of SLOT[1] while a PDU of %h waits", counts[c], IN_FLIGHT_TTAG);
+      cfg_write(ADDR_SLOT + 8'd1, slot_word(1'b1, 1, IN_FLIGHT_TTAG));
+      cfg_flush();
+      wait_cycles(CFG_SETTLE);
+
+      pdu = new_pdu(IN_FLIGHT_TTAG, 0, 0, STRIP_BYTES);
+      send(pdu);
+      start = cycle + 4;
+      tx_queue[0].not_before = start;
+      race_begin(LAST_OPEN_TTAG);
+      cfg_not_before = start + 2;
+      for (int i = 1; i < counts[c]; i++) begin
+        ttag = take_ttag_except(IN_FLIGHT_TTAG, LAST_OPEN_TTAG);
+        cfg_write(ADDR_SLOT + 8'd1, slot_word(1'b0, 0, 16'h0000));
+        cfg_write(ADDR_SLOT + 8'd1, slot_word(1'b1, 1, ttag));
+      end
+      cfg_write(ADDR_SLOT + 8'd1, slot_word(1'b0, 0, 16'h0000));
+      cfg_write(ADDR_SLOT + 8'd1, slot_word(1'b1, 1, LAST_OPEN_TTAG));
+      cfg_flush();
+      cfg_not_before = 0;
+      if (last_cfg_cycle - 2 * counts[c] + 1 - first_sub_beat_cycle != 2) begin
+        fail($sformatf("%s: the first write came %0d cycles after the first sub-beat", name,
+                       last_cfg_cycle - 2 * counts[c] + 1 - first_sub_beat_cycle));
+      end
+
+      pdu = new_pdu(LAST_OPEN_TTAG, 0, 0, STRIP_BYTES);
+      send(pdu);
+      race_end(name);
+      wait_idle();
+    end
   endtask
 
   // rst_n alone in mid-traffic, at its minimum length and longer
