@@ -210,6 +210,7 @@ module rpe_top_tb;
   bit         slice_credit_blocked;
   bit         release_pending;
   bit         release_counting;
+  bit         power_race;
   longint     first_config_pulse;
   longint     first_release_pulse[SLICES];
 
@@ -439,10 +440,12 @@ module rpe_top_tb;
   function automatic void take_credits();
     logic [6:0] pulses;
     logic [6:0] usable;
+    logic [6:0] past;
     int         overflows;
 
     pulses = ing_credit;
     overflows = credit_model.overflows;
+    past = over_budget(late_credits);
     credit_model.credit_return(late_credits);
     late_credits = '0;
 
@@ -468,9 +471,10 @@ module rpe_top_tb;
         end
       end
     end
+    past |= over_budget(usable);
     credit_model.credit_return(usable);
     if (credit_model.overflows != overflows) begin
-      fail($sformatf("credit pulse %b takes a destination past its budget", pulses));
+      fail($sformatf("credit pulse %b takes a destination past its budget", past));
     end
 
     if (pulses[CONFIG_DEST]) begin
@@ -480,6 +484,14 @@ module rpe_top_tb;
         config_beat_done();
       end
     end
+  endfunction
+
+  function automatic logic [6:0] over_budget(logic [6:0] returned);
+    logic [6:0] past;
+    for (int d = 0; d < 7; d++) begin
+      past[d] = returned[d] && credit_model.credits[d] == credit_model.limit(d);
+    end
+    return past;
   endfunction
 
   function automatic int credits_held(int index);
@@ -547,17 +559,22 @@ module rpe_top_tb;
     end
   endfunction
 
+  // The sender drops its slice credits at the configuration credit of the
+  // beat that applies the clamp. A beat sent to a slice next to that beat may
+  // be dropped and keep its credit, so the count is not judged then. Release
+  // pulses may already come when a releasing write has been sent, in this
+  // beat or a later one.
   function automatic void apply_power(logic clamp, logic slice_reset);
     if (clamp && !clamp_applied) begin
       clamp_applied = 1'b1;
       for (int s = 0; s < SLICES; s++) begin
-        if (credits_held(s) != SLICE_CREDITS) begin
+        if (!power_race && credits_held(s) != SLICE_CREDITS) begin
           fail($sformatf("slice %0d holds %0d credits when the clamp is applied", s, credits_held(s)));
         end
       end
       credit_model.drop_slice_credits();
       late_credits[5:0] = '0;
-      slice_credit_blocked = 1'b1;
+      slice_credit_blocked = predicted_clamp;
     end
     if (slice_reset && clamp_applied && !slice_reset_applied) begin
       slice_reset_applied = 1'b1;
@@ -1640,10 +1657,28 @@ module rpe_top_tb;
       end
     end
 
-    // Traffic, then a power-down whose clamp waits for a blocked drain
+    // Traffic, then POWER writes that meet a PDU beat on its way, and
+    // writes that apply and release the clamp in one beat or two
     slices = '{0, 1, 2, 3, 4, 5};
     run_stripes(slices, 1'b1);
     wait_quiet();
+    power_race_case(32'h3, 2, 1);
+    power_race_case(32'h1, 2, 1);
+    power_race_case(32'h3, 0, 1);
+    power_race_case(32'h1, 4, 1);
+    power_race_case(32'h3, 2, 2);
+    power_race_case(32'h3, 2, 3);
+    power_race_case(32'h1, 5, 2);
+    power_race_case(32'h1, 3, 3);
+    power_race_case(32'h3, 2, -1);
+    power_race_case(32'h1, 0, -1);
+    power_race_case(32'h3, 4, -2);
+    power_cycle_credits(32'h1, 1'b0);
+    power_cycle_credits(32'h3, 1'b0);
+    power_cycle_credits(32'h1, 1'b1);
+    power_cycle_credits(32'h3, 1'b1);
+
+    // A power-down whose clamp waits for a blocked drain
     slices = '{2, 4};
     run_stripes(slices, 1'b0);
     while (outstanding[2].size() + outstanding[4].size() != 0) begin
@@ -1707,6 +1742,161 @@ module rpe_top_tb;
     round_robin = 1'b0;
     slices = '{0, 1, 2, 3, 4, 5};
     run_stripes(slices, 1'b1);
+    wait_quiet();
+  endtask
+
+  // A one-beat PDU to slice s and a beat whose POWER write applies the clamp,
+  // lead cycles apart, the PDU first unless lead is negative. A PDU sent
+  // before the POWER beat must reach its slice whole and be answered, since
+  // the clamp waits for it. One sent after it is answered, or dropped and
+  // counted. The release returns four credits to each slice and no more.
+  task automatic power_race_case(logic [31:0] power, int s, int lead);
+    int          slices[$];
+    int          slot;
+    logic [15:0] ttag;
+    pdu_record   record;
+    logic [63:0] commands[$];
+    int          id;
+    int          first;
+    int          second;
+    int          mark[SLICES];
+    int          distance;
+    string       name;
+
+    distance = (lead > 0) ? lead : -lead;
+    name = $sformatf("PDU to slice %0d in cycle %0d, POWER = 0x%0h in cycle %0d", s, (lead > 0) ? 0 : distance,
+                     power, (lead > 0) ? distance : 0);
+    slices = '{s};
+    open_slots(slices, 1);
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_use[s][i] == BENCH_OPEN) begin
+        slot = i;
+      end
+    end
+    ttag = slot_tag[s][slot];
+
+    // Both beats held, then let go lead cycles apart
+    hold_dest[s] = 1'b1;
+    hold_dest[DEST_CONFIG] = 1'b1;
+    record = queue_pdu(s, make_pdu(ttag, 0, 28, 1'b0));
+    commands = '{command(TARGET_TOP, 8'h00, power)};
+    id = queue_config(commands);
+    first = (lead > 0) ? s : DEST_CONFIG;
+    second = (lead > 0) ? DEST_CONFIG : s;
+    power_race = 1'b1;
+    @(negedge clk);
+    hold_dest[first] = 1'b0;
+    wait_cycles(distance);
+    hold_dest[second] = 1'b0;
+    wait_config(id);
+    if (config_beats[id].sent_cycle - record.first_cycle != lead) begin
+      fail($sformatf("%s: the beats went %0d cycles apart", name, config_beats[id].sent_cycle - record.first_cycle));
+    end
+    for (int d = 0; d < SLICES; d++) begin
+      mark[d] = pulse_count[d];
+    end
+
+    // Release, and time for a late verdict or credit
+    commands = '{command(TARGET_TOP, 8'h00, 32'h0)};
+    id = queue_config(commands);
+    wait_config(id);
+    wait_cycles(200);
+    power_race = 1'b0;
+
+    if (!record.seen) begin
+      foreach (outstanding[s][i]) begin
+        if (outstanding[s][i] == record) begin
+          outstanding[s].delete(i);
+          break;
+        end
+      end
+      if (lead > 0) begin
+        fail($sformatf("%s: the PDU has no verdict", name));
+      end else begin
+        drop_clamped_expected++;
+      end
+    end else if (!record.passed) begin
+      fail($sformatf("%s: the PDU was answered with a fail", name));
+    end
+    for (int d = 0; d < SLICES; d++) begin
+      if (pulse_count[d] - mark[d] != SLICE_CREDITS) begin
+        fail($sformatf("%s: slice %0d returned %0d credits at the release, expected %0d", name, d,
+                       pulse_count[d] - mark[d], SLICE_CREDITS));
+      end
+    end
+    tap_check_drop_count(name);
+
+    // The slot is closed again, if the slice reset has not freed it
+    commands = '{slot_command(s, slot, ttag, 1, 1'b0)};
+    id = queue_config(commands);
+    wait_config(id);
+    slot_use[s][slot] = BENCH_FREE;
+    wait_quiet();
+  endtask
+
+  // POWER writes that apply and release the clamp, in one beat or in two.
+  // The sender drops its slice credits at the configuration credit of the
+  // beat that applies the clamp and regains four per slice from the release
+  // pulses (interface datasheet, section 3.1). It must then hold four per
+  // slice, and a PDU to every slice must be answered.
+  task automatic power_cycle_credits(logic [31:0] power, bit two_beats);
+    logic [63:0] commands[$];
+    int          id;
+    int          mark[SLICES];
+    string       name;
+    string       held;
+    bit          short;
+    pdu_record   record;
+
+    name = $sformatf("POWER = 0x%0h then 0x0 in one beat", power);
+    if (two_beats) begin
+      name = $sformatf("POWER = 0x%0h and 0x0 in two beats", power);
+    end
+    for (int d = 0; d < SLICES; d++) begin
+      mark[d] = pulse_count[d];
+    end
+    if (two_beats) begin
+      commands = '{command(TARGET_TOP, 8'h00, power)};
+      id = queue_config(commands);
+      commands = '{command(TARGET_TOP, 8'h00, 32'h0)};
+      id = queue_config(commands);
+    end else begin
+      commands = '{command(TARGET_TOP, 8'h00, power), command(TARGET_TOP, 8'h00, 32'h0)};
+      id = queue_config(commands);
+    end
+    wait_config(id);
+    wait_cycles(100);
+
+    held = "";
+    short = 1'b0;
+    for (int d = 0; d < SLICES; d++) begin
+      held = {held, $sformatf(" %0d", credits_held(d))};
+      if (credits_held(d) != SLICE_CREDITS) begin
+        short = 1'b1;
+      end
+      if (pulse_count[d] - mark[d] != SLICE_CREDITS) begin
+        fail($sformatf("%s: slice %0d returned %0d credits at the release, expected %0d", name, d,
+                       pulse_count[d] - mark[d], SLICE_CREDITS));
+      end
+    end
+
+    // A sender left without credits gets them back through a power cycle in
+    // two beats, so that the run goes on.
+    if (short) begin
+      fail($sformatf("%s: the sender holds slice credits%s, expected %0d each", name, held, SLICE_CREDITS));
+      power_race = 1'b1;
+      commands = '{command(TARGET_TOP, 8'h00, 32'h3)};
+      id = queue_config(commands);
+      wait_config(id);
+      power_race = 1'b0;
+      commands = '{command(TARGET_TOP, 8'h00, 32'h0)};
+      id = queue_config(commands);
+      wait_config(id);
+    end
+
+    for (int d = 0; d < SLICES; d++) begin
+      record = queue_pdu(d, make_pdu(new_ttag(), 0, 28, 1'b0));
+    end
     wait_quiet();
   endtask
 
