@@ -1,6 +1,6 @@
 .. ============================================================================
 .. test.rst
-.. Scan shift and four-state simulation checks
+.. Scan shift, four-state simulation and bench race checks
 .. ============================================================================
 
 ======================
@@ -392,3 +392,36 @@ They do not show these.
   before scan insertion, placement repair and clock tree. A routed netlist
   named by the variables has not been tried.
 - Traffic beyond one stripe per slice per power-up, and ``trst_n`` alone.
+
+8. Bench races
+==============
+
+The sign-off benches of the slice and the top run the cases below, in which
+a configuration write meets a PDU or a stripe in flight. Each case is part of
+an existing run and reports one error line when it fails.
+
+===========  ==============================================================
+Run          Case and expected outcome
+===========  ==============================================================
+slice        SLOT[0] holds words 0 to 254 of TTAG 0x3A12, and a one-word PDU
+``abort``    for word 255 completes it. Its abort comes 0 to 40 cycles after
+             that PDU's last sub-beat, and an open with a new TTAG in the
+             next cycle. Either no drain of 0x3A12 leaves and the open is
+             taken, or the whole parity drains and both writes are ignored.
+             The new stripe then drains its own parity and frees the slot.
+slice        SLOT[1] is aborted and opened again 15, 16, 17, 31, 32 and 33
+``abort``    times, one write per cycle, while a 4 KiB PDU of its first TTAG
+             arrives. That PDU is judged by its digest and counts nowhere, and
+             the last stripe (TTAG 0xB000) drains its own PDU alone.
+top          A one-beat PDU and a beat that writes POWER = 0x3 or 0x1 are
+``power``    sent 1 to 3 cycles apart, in either order, to slices of every
+             column. A PDU sent before the POWER beat reaches its slice whole
+             and passes. One sent after it passes or is counted in
+             DROP_COUNT[31:16]. The release returns four credits to each
+             slice.
+top          POWER = 0x1 or 0x3, then 0x0, in one beat and in two. The
+``power``    sender drops its slice credits at the configuration credit of
+             the beat that applies the clamp. It never holds more than four
+             per slice, holds four after the release, and a PDU sent then to
+             every slice is answered.
+===========  ==============================================================
