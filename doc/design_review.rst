@@ -204,7 +204,8 @@ written and is now settled in the specification.
        where the bit is set. The clear is the first-write map, so the slot is
        free at once.
      - ``bench:test=abort`` (abort during read-back, then reopen with a new
-       TTAG and check its parity).
+       TTAG and check its parity, and 15 to 33 abort and open pairs while a
+       PDU waits).
    * - C2
      - Nothing reports that a requested clamp has been applied, yet slice
        reset, credits and power removal depend on it.
