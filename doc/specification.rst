@@ -119,12 +119,13 @@ the slot is freed: an abort of an OPEN slot, the end of its drain, and the
 first cycle of a clear. Every register that holds an update, in ``rpe_rx``,
 ``rpe_stage``, ``rpe_gf_mul`` and the parity pipeline, takes the bit ORed with
 the pulse of the update's slot, both while the update waits there and as it
-moves on from the register before, so no pulse is missed. A header looked up in
-a pulse cycle starts with the bit set. An update whose bit is set writes nothing, counts no bytes and is not a
-forwarding source. An abort therefore cancels every update that was accepted
-for the slot before it, and the slot is FREE in the next cycle. The bit is
-sticky, so the cancel holds for any number of aborts, opens and drain ends
-while an update is in flight, and for as long as the update waits.
+moves on from the register before, so no pulse is missed. A header looked up
+in a pulse cycle starts with the bit set. An update whose bit is set writes
+nothing, counts no bytes and is not a forwarding source. An abort therefore
+cancels every update that was accepted for the slot before it, and the slot
+is FREE in the next cycle. The bit is sticky, so the cancel holds for any
+number of aborts, opens and drain ends while an update is in flight, and for
+as long as the update waits.
 
 3. Interfaces
 =============
@@ -524,7 +525,7 @@ Each bank is single-ported and does one read or one write per cycle.
 =====================  ====================  =====================================
 Use                    Share of each bank    Note
 =====================  ====================  =====================================
-update reads           25%                   one word per cycle over four banks
+update reads           up to 25%             none for a first write
 update write-backs     25%                   three cycles after each read
 drain reads            up to 25%             one word per cycle over four banks
 clear writes           0%                    replaced by the first-write map
