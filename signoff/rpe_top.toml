@@ -119,11 +119,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Coverage exclusions
 # ============================================================================
 [[coverage.exclude]]
-module = "rpe_slots"
-text   = ["if (clear_start) begin"]
-reason = "clear is a one-cycle pulse: rpe_mbist raises it in the cycle after the request falls, when its own state is already back in IDLE, so clear_q is 0 whenever clear is 1 and the path with clear but no clear_start cannot occur"
-
-[[coverage.exclude]]
 module = "rpe_merge_stage"
 text   = ["turn_after = (UPSTREAM_WEIGHT > 1) ? TURN_BITS'(1) : TURN_A;"]
 reason = "the TURN_A arm is taken only at an upstream weight of 0 or 1; a stage of weight 0 has no upstream input, so u is always 0, and the one stage of weight 1, u_output, has no local inputs, so its turn moves from 0 to TURN_A at the first upstream grant and stays there, never reaching TURN_B, the only turn that evaluates this line"
