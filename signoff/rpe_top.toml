@@ -63,6 +63,12 @@ modes      = ["shift"]
 input_ns   = [0.0, 0.470]
 output_ns  = [0.0, 0.470]
 
+# scan_en is free in shift, where it keeps the scan ports' 40%.
+[[timing.port]]
+name       = "scan_en"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+
 # The scan ports keep 40% of the period in every mode.
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
