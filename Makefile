@@ -111,8 +111,17 @@ global_route: cts
 route: global_route
 	$(STAGE) $(WORK) route -- $(ORFS) $(DO_ROUTE)
 
+# The slice's finish also swaps cells between threshold-voltage flavours for
+# setup and hold on the routed wires (flow/rpe_slice/final.tcl), against the
+# functional mode's sign-off constraints.
+FINISH_FILES_rpe_slice = flow/rpe_slice/final.tcl flow/scripts/setup_swap.tcl flow/scripts/setup_check.tcl \
+                         $(addprefix constraints/rpe_slice/,func.sdc clocks.sdc drive.sdc ports.sdc)
+FINISH_VARS_rpe_slice  = PRE_FINAL_REPORT_TCL=$(abspath flow/rpe_slice/final.tcl) \
+                         SETUP_CHECK_SDC=$(abspath constraints/rpe_slice/func.sdc)
+
 finish: route
-	$(STAGE) $(WORK) finish --files flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl -- $(ORFS) do-finish do-gds
+	$(STAGE) $(WORK) finish --files flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl $(FINISH_FILES_$(BLOCK)) -- \
+	  $(ORFS) do-finish do-gds $(FINISH_VARS_$(BLOCK))
 
 # Timing ECO on the routed database, written as 5_4_eco.odb beside it. It is
 # not part of the chain yet: its detailed routing still passes over the

@@ -12,9 +12,11 @@
 #   - setup: each combinational RVT cell on a path that misses setup goes
 #     to its LVT twin, unless one of its pins is within SETUP_HOLD_GUARD ps
 #     (20) of a hold miss; up to SETUP_ROUNDS rounds (4);
-#   - hold: each combinational LVT cell on a path that misses hold goes to
-#     its RVT twin, unless one of its pins is within HOLD_SETUP_GUARD ps (40)
-#     of a setup miss; up to HOLD_ROUNDS rounds (2).
+#   - hold: each combinational LVT cell on a path that misses hold, and the
+#     path's launching flip-flop, goes to its RVT twin, unless one of its
+#     pins is within HOLD_SETUP_GUARD ps (40) of a setup miss; up to
+#     HOLD_ROUNDS rounds (2). The flip-flop's slower clock to output serves
+#     where the path's own cells are RVT already.
 # It prints the slack before and after, and one line for each round and
 # each cell that changed:
 #   SETUP_SLACK <when> <setup ps> <setup total ps> <hold ps> <hold total ps>
@@ -106,15 +108,22 @@ proc failing_paths { kind } {
   return [list $text [regexp -all -line {^Startpoint: } $text]]
 }
 
-# The combinational cells of a flavour named on the paths of a report.
-proc path_cells { text flavour } {
+# The combinational cells of a flavour named on the paths of a report, and
+# with launch set, the flip-flops that start those paths.
+proc path_cells { text flavour {launch 0} } {
+  set starts [regexp -all -inline -line {^Startpoint: (\S+)} $text]
   set cells [dict create]
   foreach line [split $text "\n"] {
     if { ![regexp {\s(\S+)/[^/\s]+ \((\S+_ASAP7_75t_(R|L|SL))\)\s*$} $line -> name master found] } {
       continue
     }
-    if { $found ne $flavour || [regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master] } {
+    if { $found ne $flavour } {
       continue
+    }
+    if { [regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master] } {
+      if { !$launch || [lsearch -exact $starts $name] < 0 || ![regexp {^(SDF|DFF)} $master] } {
+        continue
+      }
     }
     dict set cells $name $master
   }
@@ -132,7 +141,7 @@ proc swap_round { label round kind from to guard_property guard } {
   }
   set chosen [dict create]
   set kept 0
-  dict for {name master} [path_cells $text $from] {
+  dict for {name master} [path_cells $text $from [expr { $kind eq "min" }]] {
     set twin [flavour_twin $master $from $to]
     if { $twin eq "" } {
       continue
