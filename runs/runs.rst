@@ -133,4 +133,10 @@ rpe_top_route_12 ak    rpe_slice  sign-off    +22.8    0         +5.7      --   
 rpe_top_route_12 ak    rpe_top    clock tree  -83.1    -1070     -5.3      --           --       --          --
 rpe_top_route_12 ak    rpe_top    global rt   -124.7   -6693     -27.1     172          --       --          --
 rpe_top_route_12 ak    rpe_top    det. route  --       --        --        --           5,424    --          --
+rpe_top_route_13 al    rpe_slice  clock tree  0.0      0         +9.7      --           --       --          --
+rpe_top_route_13 al    rpe_slice  global rt   -8.9     -9        --        0            --       --          --
+rpe_top_route_13 al    rpe_slice  final       +3.9     0         --        0            0        21,100      60%
+rpe_top_route_13 al    rpe_slice  sign-off    +4.3     0         -3.1      --           0        21,100      60%
+rpe_top_route_13 al    rpe_top    clock tree  -86.7    -1099     +2.7      --           --       --          --
+rpe_top_route_13 al    rpe_top    global rt   --       --        --        185          --       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======
