@@ -210,10 +210,10 @@ beats in arrival order. A command to the top may wait (section 7), and later
 commands wait behind it. The configuration credit of a beat returns only after
 every command of that beat has taken effect: a slice write has been applied in
 every slice that it targets, or lost in a slice that is in reset or MBIST
-(section 6.3), and a power register write has completed the
-steps of section 7. A PDU that depends on a configuration write is sent only
-after the credit of the beat that holds the write has returned. A PDU sent
-earlier may meet the old value.
+(section 6.3), and a power register write has completed the steps of section 7.
+A PDU that depends on a configuration write is sent only after the credit of
+the beat that holds the write has returned. A PDU sent earlier may meet the old
+value.
 
 4.2 Top registers
 -----------------
@@ -358,10 +358,9 @@ every cycle in which valid is 1 at the receiver's pins, whatever the state of
 ready. Ready is an advance stop. When ready falls at the pins in cycle ``r``,
 the sender may still present a beat in cycles ``r`` and ``r + 1``, and presents
 none from cycle ``r + 2`` until the first cycle in which ready is 1 at the pins
-again, in which it may present a beat. The receiver
-therefore lowers ready while it still has room for three more beats: the two
-that may follow and the one that its own output register adds. Each receiver
-reserves these entries.
+again, in which it may present a beat. The receiver therefore lowers ready
+while it still has room for three more beats: the two that may follow and the
+one that its own output register adds. Each receiver reserves these entries.
 
 =========  ================  ==========================================
 Port       Sender, receiver  Reserved entries at the receiver
@@ -563,12 +562,13 @@ a checkerboard. ``mbist_done`` rises at the end and stays 1, and
 Q banks) read a wrong value. A fail bit is 0 until its SRAM first reads a wrong
 value and stays 1 from then on, in every cycle of the run and not only at the
 end. Clearing bit ``s`` ends MBIST, clears done and fail, and clears the
-slice's slot table and parity, and leaves COEF as they are. ``in_ready`` is 0 from the start of MBIST until
-that clear is done. Traffic to a slice in MBIST is held back by ``in_ready``,
-and an open stripe is lost, so MBIST is run with the slice quiet. The MBIST
-request, done and fail cross between ``tck`` and ``clk`` as levels through
-two-stage synchronizers. The drop counters are read through two-stage
-synchronizers too, and are read correctly only while they are not counting.
+slice's slot table and parity, and leaves COEF as they are. ``in_ready`` is 0
+from the start of MBIST until that clear is done. Traffic to a slice in MBIST
+is held back by ``in_ready``, and an open stripe is lost, so MBIST is run with
+the slice quiet. The MBIST request, done and fail cross between ``tck`` and
+``clk`` as levels through two-stage synchronizers. The drop counters are read
+through two-stage synchronizers too, and are read correctly only while they are
+not counting.
 
 11.3 Scan
 ---------
