@@ -50,11 +50,20 @@ drain running at k = 2, over its steady part: the slice bench's
 (`[power]` in `signoff/rpe_slice.toml` and `signoff/rpe_top.toml`).
 
 The slice was laid out from this RTL in run al (runs/rpe_top_route_13.rst,
-picture above). @SLICE_SIGNOFF@ Outside the sign-off command, its clock
+picture above). Its whole `signoff run` ends `SIGNOFF PASS` (28 checks): setup +4.3 ps and hold +0.7 ps in every mode and corner, shift included, IR 0.39% on VDD against 0.4% at 88.5 mW on the k = 2 workload (estimate), and equivalence, the RTL comparison, gate simulation, electrical, DRC, LVS and routing all pass. Outside the sign-off command, its clock
 skew in the project's target check is 110.2 ps against 94.1 ps and its
 utilization 59.8% against 50%; both stand in `signoff/pending`.
 
-@TOP_STATUS@
+The top has not been laid out and signed off from this RTL. Run al built
+it to global routing (185 overflows) twice, on the slice's first views and
+again on its final ones, with the same figures, and the session ended in
+the second build's detailed route (runs/rpe_top_route_13.rst). The last
+whole top sign-off, run ai (runs/rpe_top_route_11.rst), was of the RTL
+before these changes and ended `SIGNOFF OPEN` on nine items: setup -85.4 ps
+at SS, hold -28.2 ps at FF, 2,177 slew misses, IR 2.237% on VDD and 2.199%
+on VSS against 2.0%, one lvs short and 10 drc markers where its route
+stopped with 118 violations, the clock tree, the cell count and the record.
+Those figures stand in `signoff/pending`. The top is not signed off.
 
 The top's floorplan has channels wider than the plan's 12 um (a 40 um
 spine and 18 um gaps, die 760 x 373.7 um), since no placement at 12 um was
@@ -97,9 +106,9 @@ and are estimates.
 | coverage, top | 90% lines and branches | 99.85%, 99.83% | `signoff run --only coverage` on the present RTL |
 | mutants, slice | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | `signoff run --only mutants` on the present RTL |
 | mutants, top | 85% and 70% | 90% (27 of 30), 95% (19 of 20) | `signoff run --only mutants` on the present RTL |
-| slice setup and hold, every mode and corner | 0 ps or better | @SLICE_SLACK@ | run al, `runs/rpe_top_route_13.rst` (sign-off) |
+| slice setup and hold, every mode and corner | 0 ps or better | +4.3 ps setup (SS), +0.7 ps hold (FF), shift included | run al, `runs/rpe_top_route_13.rst` (sign-off) |
 | slice DRC, LVS, routing, electrical | clean | pass | run al (sign-off) |
-| slice IR drop, k = 2 workload | 0.4% | @SLICE_IR@ | run al (sign-off) |
+| slice IR drop, k = 2 workload | 0.4% | 0.39% VDD, 0.28% VSS at 88.5 mW (estimate, typical SRAM power) | run al (sign-off) |
 | slice gate simulation | every run | 22 of 22 | run al (sign-off) |
 | slice utilization | 50% | 59.8% (open) | run al, `make check-targets` |
 | slice clock skew | 94.1 ps | 110.2 ps (open), insertion 327.0 to 437.2 ps | run al, `make check-targets` |
@@ -116,7 +125,7 @@ and are estimates.
 | flat timing across the hierarchy | 0 ps or better | run ai: setup -117.7 ps at SS, hold -28.2 ps at FF (open) | `make flat-sta`, `runs/rpe_top_route_11.rst` |
 | four-state acceptance and control runs | pass | rtl acceptance and control, gates control and the bad case pass; the gates acceptance run fails on unknowns that the synthesized slice's fill-address incrementer keeps after power-up (open, `signoff/pending` fourstate/gates) | `make fourstate`, run al |
 | scan shift through every chain | pass | run af: slice 3 chains over 7,566 flip-flops, top 32 chains over 74,865 | `make scan-shift-levels`, `runs/rpe_top_route_9.rst` |
-| scan chains | 3 per slice, 14 top | 3 of 2,493 to 2,494 (slice, run al) | `make ci-floorplan`, run al |
+| scan chains | 3 per slice, 14 top | 3 of 2,493 to 2,494 (slice, CI placement of the present RTL) | `make ci-floorplan` |
 | channels | 12 um at most | spine 39.94 um, gaps 17.99 um (open) | `runs/rpe_top_place_3.rst`, `runs/rpe_top_route_5.rst` |
 
 Open, each in `signoff/pending` with its figure: the slice's utilization
