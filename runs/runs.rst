@@ -139,4 +139,7 @@ rpe_top_route_13 al    rpe_slice  final       +3.9     0         --        0    
 rpe_top_route_13 al    rpe_slice  sign-off    +4.3     0         -3.1      --           0        21,100      60%
 rpe_top_route_13 al    rpe_top    clock tree  -86.7    -1099     +2.7      --           --       --          --
 rpe_top_route_13 al    rpe_top    global rt   --       --        --        185          --       --          --
+rpe_top_route_14 am    rpe_top    det. route  --       --        --        --           8        --          --
+rpe_top_route_14 am    rpe_top    final       -210.4   -4420     -45.3     --           --       --          --
+rpe_top_route_14 am    rpe_top    sign-off    -210.4   -3717     -35.6     --           fail       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

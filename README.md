@@ -54,16 +54,18 @@ picture above). Its whole `signoff run` ends `SIGNOFF PASS` (28 checks): setup +
 skew in the project's target check is 110.2 ps against 94.1 ps and its
 utilization 59.8% against 50%; both stand in `signoff/pending`.
 
-The top has not been laid out and signed off from this RTL. Run al built
-it to global routing (185 overflows) twice, on the slice's first views and
-again on its final ones, with the same figures, and the session ended in
-the second build's detailed route (runs/rpe_top_route_13.rst). The last
-whole top sign-off, run ai (runs/rpe_top_route_11.rst), was of the RTL
-before these changes and ended `SIGNOFF OPEN` on nine items: setup -85.4 ps
-at SS, hold -28.2 ps at FF, 2,177 slew misses, IR 2.237% on VDD and 2.199%
-on VSS against 2.0%, one lvs short and 10 drc markers where its route
-stopped with 118 violations, the clock tree, the cell count and the record.
-Those figures stand in `signoff/pending`. The top is not signed off.
+The top was laid out from this RTL in runs al and am
+(runs/rpe_top_route_13.rst, runs/rpe_top_route_14.rst, picture
+`runs/rpe_top_final.png`), from the slice's final views, and its whole
+`signoff run` ends SIGNOFF FAIL (19 passed; failed: crossings and power on configuration since mended, drc, lvs on a stale pending row, since removed; open: size, routing, ir, slack, clocks, electrical, record). The detailed route left 8 violations, top
+nets touching a slice's obstruction at its west or east edge. Setup misses
+by 210.4 ps at SS on long routed nets that no repair after routing has
+buffered, hold by 35.6 ps at FF in the TAP, and 2,610 pins miss the slew
+limit. IR drop on the k = 2 workload reads 2.349% on VDD and 2.258% on VSS against 2.0% at 613.0 mW (estimates). The cell count
+(64,581 against 48,000) and the record are open as well. LVS, crossings,
+equivalence, the RTL comparison, gate simulation, power and the other
+checks pass. Each miss stands in `signoff/pending` with its figure, and
+the top is not signed off.
 
 The top's floorplan has channels wider than the plan's 12 um (a 40 um
 spine and 18 um gaps, die 760 x 373.7 um), since no placement at 12 um was
@@ -112,19 +114,19 @@ and are estimates.
 | slice gate simulation | every run | 22 of 22 | run al (sign-off) |
 | slice utilization | 50% | 59.8% (open) | run al, `make check-targets` |
 | slice clock skew | 94.1 ps | 110.2 ps (open), insertion 327.0 to 437.2 ps | run al, `make check-targets` |
-| SLVT share | 25% at most | 7.9% (slice, run al); 0% (top, run ai) | `make check-targets` |
+| SLVT share | 25% at most | 7.9% (slice, run al); 0% (top, run am) | `make check-targets` |
 | slice cells at synthesis | 52,000 planned | 44,714 | run al |
 | top cells at synthesis | 32,000 planned | 67,227 (open) | run al |
 | top early IR, grid alone | 2.0% | 1.58% VDD, 1.74% VDD_EC, 1.93% VSS (estimate) | `make ir-early`, run al |
 | top placed WNS, SS, OCV | -47 ps or better | -32.2 ps (TNS -37.5 ps) on ideal clocks | `runs/rpe_top_route_5.rst`, trial C |
 | top global route | no overflow | 185 overflows (open) | run al |
-| top detailed route | no violation | not yet routed from the present RTL; run ai's route, stopped after round 16, left 118 violations (open) | `runs/rpe_top_route_11.rst` |
-| top setup and hold, every mode and corner | 0 ps or better | not yet signed off from the present RTL; run ai: setup -85.4 ps at SS, hold -28.2 ps at FF (open) | `runs/rpe_top_route_11.rst` |
-| top IR drop, sign-off | 2.0% | not yet signed off from the present RTL; run ai: 2.237% VDD, 2.199% VSS on the earlier workload (open) | `runs/rpe_top_route_11.rst` |
-| top clock tree | balanced trunk from the south pin | run ai: slice pins within 35.0 ps, top flip-flops 996.5 to 1,126.5 ps after the pin, skew 130.0 ps (open against 470.5 ps and 94.1 ps) | `make check-targets`, `runs/rpe_top_route_11.rst` |
-| flat timing across the hierarchy | 0 ps or better | run ai: setup -117.7 ps at SS, hold -28.2 ps at FF (open) | `make flat-sta`, `runs/rpe_top_route_11.rst` |
+| top detailed route | no violation | 8 violations after 24 rounds, at the slices' edges (open) | run am, `runs/rpe_top_route_14.rst` |
+| top setup and hold, every mode and corner | 0 ps or better | setup -210.4 ps at SS (79 endpoints), hold -35.6 ps at FF, -12.2 ps at TT, -0.6 ps at SS (open); shift setup passes | run am (sign-off) |
+| top IR drop, sign-off, k = 2 workload | 2.0% | 2.349% VDD, 2.258% VSS at 613.0 mW, VDD_EC passes (open; estimate, typical SRAM power) | run am (sign-off of power and ir alone) |
+| top clock tree | balanced trunk from the south pin | slice pins within 67.9 ps, top flip-flops 978.8 to 1,105.7 ps after the pin, skew 126.9 ps (open against 470.5 ps and 94.1 ps) | run am, `make check-targets` |
+| flat timing across the hierarchy | 0 ps or better | setup -210.4 ps at SS, hold -35.6 ps at FF (open) | run am, `make flat-sta` |
 | four-state acceptance and control runs | pass | rtl acceptance and control, gates control and the bad case pass; the gates acceptance run fails on unknowns that the synthesized slice's fill-address incrementer keeps after power-up (open, `signoff/pending` fourstate/gates) | `make fourstate`, run al |
-| scan shift through every chain | pass | run af: slice 3 chains over 7,566 flip-flops, top 32 chains over 74,865 | `make scan-shift-levels`, `runs/rpe_top_route_9.rst` |
+| scan shift through every chain | pass | slice 3 chains over 7,481 flip-flops, top 32 chains over 74,352, 5,181 cycles each | run am, `make scan-shift-levels` |
 | scan chains | 3 per slice, 14 top | 3 of 2,493 to 2,494 (slice, CI placement of the present RTL) | `make ci-floorplan` |
 | channels | 12 um at most | spine 39.94 um, gaps 17.99 um (open) | `runs/rpe_top_place_3.rst`, `runs/rpe_top_route_5.rst` |
 
@@ -132,7 +134,7 @@ Open, each in `signoff/pending` with its figure: the slice's utilization
 and clock skew in the project's target check, and at the top the channel
 width, the cell count, the insertion delay and skew, a complete detailed
 route, setup, hold and slew, IR drop, and the four-state gates acceptance
-run. The top has not been laid out and signed off from the present RTL.
+run. The top is laid out from the present RTL and not signed off.
 
 `runs/signoff.csv` holds the slice's main figures as written by `signoff
 run --record` in run al.
