@@ -100,7 +100,8 @@ the slices are clamped.
 The clamp changes the slice credits by one rule. The sender drops all its
 slice credits when the configuration credit returns for a beat that holds a
 POWER write with CLAMP = 1. After the configuration credit of a beat that
-releases the clamp (section 7.2, step 4), the top returns four credits to each
+ends with the clamp released, where the clamp was applied at the beat's start
+or by one of its writes (section 7.2), the top returns four credits to each
 slice, as a pulse on every bit of ``ing_credit[5:0]`` in each of four
 consecutive cycles, the first of them two cycles after that configuration
 credit. The rule leaves the sender with four credits per slice after every
