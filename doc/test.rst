@@ -425,3 +425,23 @@ top          POWER = 0x1 or 0x3, then 0x0, in one beat and in two. The
              per slice, holds four after the release, and a PDU sent then to
              every slice is answered.
 ===========  ==============================================================
+
+9. Rate at 8 lanes
+==================
+
+The sign-off benches build the slice with 16 lanes. ``make -C tests/unit
+lanes8`` builds the slice bench with ``LANES`` = 8 and runs three cases with
+``drn_ready`` and ``vrd_ready`` held at 1, four slots open, 4 KiB PDUs of the
+oldest open stripe sent whenever ``in_ready`` allows, and each slot opened
+again once its drain's last word has left.
+
+====================  =======================================================
+Run                   Expected outcome
+====================  =======================================================
+``rate_k1``           k = 1: 512 cycles per PDU, mean of the rounded spacing
+                      of the verdicts, and each stripe's drain within 512
+                      cycles.
+``rate_exact_k2``     k = 2: the verdicts of PDUs 16 and 47 are at most
+                      31 x 512 cycles apart, so a single lost cycle fails.
+``rate_exact_k10``    k = 10: as for k = 2.
+====================  =======================================================

@@ -177,10 +177,20 @@ has passed its bank.
 An update whose first-write bit is clear takes zero for the bank's word, so it
 needs no bank read and leaves that bank to the drain. With ``LANES`` = 8 an
 update comes every two cycles, so its read and its write-back meet the drain
-at every bank offset in turn, and an update stream that reads could not keep
-its rate beside the drain. At ``k`` = 1, where both must run at full rate,
+at every bank offset in turn. At ``k`` = 1, where both must run at full rate,
 every update is a first write. The bit is looked up one cycle ahead of the
 update's issue.
+
+With ``LANES`` = 8 the multiplier absorbs a wait of one cycle but not of two,
+and an update whose read would take the drain's bank would otherwise wait a
+second cycle for its write-back to miss the drain. An update that has waited
+one cycle therefore issues without regard to where its write-back meets the
+drain, and that write-back refuses the drain one cycle. An update then waits
+a second cycle only while its read would still take the drain's bank, and
+the drain, which runs faster than it needs to at ``k`` of 2 or more, gives up
+the cycles. A first write waits at most one cycle for a drain that
+keeps its rate, so at ``k`` = 1 the drain keeps every cycle. With ``LANES`` =
+16 every wait costs the stream a cycle, and this rule is not built.
 
 The drain read port of ``rpe_parity``, used by ``rpe_drain``:
 

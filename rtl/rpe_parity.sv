@@ -3,7 +3,9 @@
 // Parity banks with read-modify-write and drain reads
 // ============================================================================
 
-module rpe_parity (
+module rpe_parity #(
+  parameter int LANES = 16
+) (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -138,8 +140,31 @@ module rpe_parity (
   // write-backs already in flight when dr_req rises, and a running drain
   // gets every cycle. The drain waits only for write-backs, which never wait,
   // so it always moves on and no update waits on it for long.
+  //
+  // At 8 lanes the multiplier gives one word in two cycles and absorbs a wait
+  // of one cycle, but not of two. Its stream falls one bank a word behind
+  // the drain, so it meets the drain at every offset in turn, and an update
+  // whose read would take the drain's bank would wait a second cycle for its
+  // write-back to miss the drain. At 8 lanes an update that has waited a
+  // cycle therefore no longer waits for its write-back: that write-back
+  // refuses the drain one cycle instead. At 16 lanes every wait costs the
+  // stream a cycle, and the drain keeps every cycle.
+  logic upd_waited;
+
+  if (LANES == 8) begin : g_wait_once
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upd_waited <= 1'b0;
+      end else begin
+        upd_waited <= upd_valid && upd_blocked;
+      end
+    end
+  end else begin : g_wait_any
+    assign upd_waited = 1'b0;
+  end
+
   assign upd_blocked = (s3_live && write_bank == upd_bank)
-                    || (dr_req && write_meets_drain)
+                    || (dr_req && write_meets_drain && !upd_waited)
                     || (dr_req && upd_read && upd_offset == 2'd0);
   // The cancel check stays off the bank select path: a cancelled update still
   // takes its read cycle, and stage 1 never sees it as valid.

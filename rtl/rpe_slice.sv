@@ -335,7 +335,9 @@ module rpe_slice #(
   logic              parity_idle;
   logic              drain_ready;
 
-  rpe_parity u_parity (
+  rpe_parity #(
+    .LANES (LANES)
+  ) u_parity (
     .clk           (clk),
     .rst_n         (reset_n),
     .upd_valid     (upd_valid),

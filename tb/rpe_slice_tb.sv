@@ -881,6 +881,34 @@ module rpe_slice_tb;
   // Tests
   // ==========================================================================
 
+  // Full rate at k, with every cycle counted: the verdicts of PDUs 16 to 47
+  // must be no more than 31 times the limit apart. A single lost cycle in the
+  // window fails, where the rounded mean of test_rate would hide it.
+  task automatic test_rate_exact(int k, int limit, string figure);
+    int FIRST = 16;
+    int LAST = 47;
+    longint span;
+    engine_k_min = k;
+    engine_k_max = k;
+    engine_piece_max = STRIP_BYTES;
+    engine_focus_pct = 100;
+    engine_measure = 1'b1;
+    latency_check = 1'b1;
+    run_stripes((LAST + k) / k + 1);
+    wait_idle();
+
+    if (verdict_cycles.size() <= LAST) begin
+      fail($sformatf("%0d verdicts, fewer than the %0d measured", verdict_cycles.size(), LAST + 1));
+    end else begin
+      span = verdict_cycles[LAST] - verdict_cycles[FIRST];
+      $display("FIGURE %s %0.2f", figure, real'(span) / real'(LAST - FIRST));
+      if (span > longint'(limit) * (LAST - FIRST)) begin
+        fail($sformatf("%s: PDUs %0d to %0d take %0d cycles against %0d", figure, FIRST, LAST,
+                       span, limit * (LAST - FIRST)));
+      end
+    end
+  endtask
+
   // Sustained full rate with drain at k = 10 over all four slots
   task automatic test_workload();
     engine_k_min = 10;
@@ -1755,6 +1783,12 @@ module rpe_slice_tb;
       end
       "rate_k1": begin
         test_rate(1, 40, 4, 512, "pdu_cycles_k1");
+      end
+      "rate_exact_k2": begin
+        test_rate_exact(2, 512, "pdu_cycles_k2");
+      end
+      "rate_exact_k10": begin
+        test_rate_exact(10, 512, "pdu_cycles_k10");
       end
       "random": begin
         test_random();

@@ -97,11 +97,17 @@ rx-case: $(ROOT)/tests/cases/rx_digest_wide_lane.patch $(RX_FILES) $(ROOT)/rtl/r
 	vvp -n $(BUILD)/rx_case/rpe_rx_tb.vvp > $(BUILD)/rx_case/rpe_rx_tb.log
 	grep -q '^FAIL rpe_rx_tb' $(BUILD)/rx_case/rpe_rx_tb.log
 
-# Slice bench at 8 lanes, drain-bound rate at k = 1
+# Slice bench at 8 lanes: 512 cycles per 4 KiB PDU, drain-bound at k = 1 and
+# input-bound at k = 2 and 10, with every cycle counted at k = 2 and 10
 lanes8: $(BUILD)/rpe_slice_tb_8/rpe_slice_tb
 	cd $(ROOT) && $< +test=rate_k1 +period_ns=0.941 | tee $(BUILD)/rpe_slice_tb_8.log
 	grep -v '^- ' $(BUILD)/rpe_slice_tb_8.log | tail -n 1 | grep -q '^BENCH PASS'
 	grep -q '^FIGURE pdu_cycles_k1 512$$' $(BUILD)/rpe_slice_tb_8.log
+	for k in 2 10; do \
+	  (cd $(ROOT) && $< +test=rate_exact_k$$k +period_ns=0.941) | tee $(BUILD)/rpe_slice_tb_8_k$$k.log; \
+	  grep -v '^- ' $(BUILD)/rpe_slice_tb_8_k$$k.log | tail -n 1 | grep -q '^BENCH PASS' || exit 1; \
+	  grep -q '^FIGURE pdu_cycles_k'$$k' 512.00$$' $(BUILD)/rpe_slice_tb_8_k$$k.log || exit 1; \
+	done
 
 $(BUILD)/rpe_slice_tb_8/rpe_slice_tb: $(SLICE_FILES)
 	mkdir -p $(BUILD)/rpe_slice_tb_8

@@ -34,8 +34,11 @@ test failed, and each change has a check that fails without it:
   aborts, opens and drain ends (SPEC 2.4, slice bench `test=abort`).
 - The parity banks serve write-backs, then drain reads, then update reads.
   An update is held where its write-back would meet the drain, and a first
-  write takes no bank read. The slice built with 8 lanes reads 512 cycles
-  per 4 KiB PDU at k = 1 (`make -C tests/unit lanes8`, in CI).
+  write takes no bank read. With 8 lanes an update that has waited a
+  cycle no longer waits for its write-back to miss the drain, which gives
+  up that cycle. The slice built with 8 lanes reads 512 cycles per 4 KiB
+  PDU at k = 1, 2 and 10, every cycle counted over PDUs 16 to 47 at k = 2
+  and 10 (`make -C tests/unit lanes8`, in CI).
 - The clamp is applied only when no beat for a slice is between the
   ingress register and the slices. A beat for a clamped slice is dropped
   whole at the ingress register, and the four release credits per slice
@@ -100,6 +103,7 @@ and are estimates.
 | `pdu_cycles`, slice, k = 10 | 272 at most | 266 | slice bench `test=workload` |
 | `pdu_cycles`, slice, k = 2 | 272 at most | 266 | slice bench `test=rate_k2` |
 | `pdu_cycles`, k = 1 (drain-bound) | 512 | 512 at 16 lanes, 512 at 8 lanes | slice bench `test=rate_k1`, `make -C tests/unit lanes8` |
+| `pdu_cycles`, 8 lanes, k = 2 and 10 | 512 | 512.00 and 512.00 (PDUs 16 to 47) | `make -C tests/unit lanes8` (`test=rate_exact_k2`, `test=rate_exact_k10`) |
 | `pdu_cycles`, top, east slice, k = 2 | 272 at most | 259 | top bench `test=workload` |
 | `line_bytes_per_cycle`, top | 47.1 at least | 63.57 | top bench `test=workload` |
 | digest verdict latency | 6 cycles | 6 | slice bench `test=workload` |
@@ -169,8 +173,8 @@ The test command, which `.ci/run` calls, is:
     make -j2 ci NUM_CORES=4
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
-slice bench built at 8 lanes, whose drain-bound rate at k = 1 must read 512
-cycles (`make -C tests/unit lanes8`), the slice flow through global placement (which fails on an unconstrained
+slice bench built at 8 lanes, which must read 512 cycles per 4 KiB PDU at
+k = 1, 2 and 10 (`make -C tests/unit lanes8`), the slice flow through global placement (which fails on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on both levels, and the floorplan check, which
 must also reject the bad case in `tests/cases/`.
