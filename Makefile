@@ -64,8 +64,8 @@ stage_files_place        = flow/scripts/post_resize.tcl
 stage_files_cts          = $(wildcard flow/$(1)/clock.tcl)
 stage_files_scripts      = $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl flow/scripts/*.tcl)
 stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow/$(1)/clock.tcl flow/$(1)/wire_rc.tcl flow/$(1)/clock_setup.tcl \
-                           flow/$(1)/clock_trunk.tcl flow/$(1)/route.tcl flow/$(1)/route_done.tcl \
-                           flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl \
+                           flow/$(1)/clock_trunk.tcl flow/$(1)/route.tcl flow/$(1)/route_layers.tcl flow/$(1)/route_done.tcl \
+                           flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl flow/scripts/drc_nets.tcl \
                            flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl flow/$(1)/route_more.tcl \
                            flow/$(1)/route_start.tcl flow/$(1)/route_resume.tcl \
                            flow/scripts/scan_order.tcl flow/scripts/route_args.tcl flow/scripts/input_sources.tcl \
@@ -231,7 +231,7 @@ ci-early: ci-place
 views-typical:
 	$(call write_view,typical,'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
 
-ci-floorplan: ci-place check-floorplan-case
+ci-floorplan: ci-place check-floorplan-case check-drc-nets-case
 	$(MAKE) check-floorplan BLOCK=rpe_slice FLOORPLAN_DESIGN=$(CI_PLACED)
 
 # ----------------------------------------------------------------------------
@@ -254,6 +254,18 @@ check-floorplan-case:
 	  > $(CI_OUT)/floorplan_case.log 2>&1; test $$? -eq 1
 	grep -q 'FAIL  pins/south .*in_valid (N)' $(CI_OUT)/floorplan_case.log
 	@echo "bad case caught: in_valid on the north edge"
+
+# The ECO reads the nets to route again from the detailed router's report
+# (flow/scripts/drc_nets.tcl). It must name both nets of the good case, and
+# stop on the bad case, whose violation names no net.
+.PHONY: check-drc-nets-case
+check-drc-nets-case:
+	mkdir -p $(CI_OUT)
+	tclsh flow/scripts/drc_nets.tcl tests/cases/drc_report_two_nets.rpt > $(CI_OUT)/drc_nets_good.log
+	test "$$(grep -v '^drc_nets:' $(CI_OUT)/drc_nets_good.log | tr '\n' ' ')" = 'in_data[515] u_stage0.rd\[31\] '
+	! tclsh flow/scripts/drc_nets.tcl tests/cases/drc_report_no_net.rpt > $(CI_OUT)/drc_nets_bad.log 2>&1
+	grep -q 'names no net' $(CI_OUT)/drc_nets_bad.log
+	@echo "bad case caught: a violation that names no net"
 
 # ============================================================================
 # Top level
@@ -302,7 +314,7 @@ top-cts: top-place
 	  flow/scripts/scan_order.tcl flow/scripts/input_sources.tcl -- $(TOP_ORFS) do-cts
 
 top-global-route: top-cts
-	$(STAGE) $(TOP_WORK) global_route --files flow/rpe_top/route.tcl flow/rpe_top/route_done.tcl -- $(TOP_ORFS) do-5_1_grt
+	$(STAGE) $(TOP_WORK) global_route --files flow/rpe_top/route.tcl flow/rpe_top/route_layers.tcl flow/rpe_top/route_done.tcl -- $(TOP_ORFS) do-5_1_grt
 
 top-route: top-global-route
 	$(STAGE) $(TOP_WORK) route --files flow/rpe_top/route_start.tcl flow/rpe_top/route_more.tcl -- $(TOP_ORFS) $(DO_ROUTE)
@@ -329,7 +341,7 @@ TOP_SLICE_GDS = build/rpe_slice/results/6_final.gds
 # 552,323 violations a tenth of the way through its first round
 # (runs/rpe_top_route_7.rst), so top-finish still reads the route stage's
 # database. TOP_ECO_END_ITER is the last round of its detailed route.
-TOP_ECO_FILES = flow/scripts/eco.tcl flow/scripts/route_args.tcl \
+TOP_ECO_FILES = flow/scripts/eco.tcl flow/scripts/drc_nets.tcl flow/scripts/route_args.tcl flow/rpe_top/route_layers.tcl \
                 $(filter-out constraints/rpe_top/flow.sdc,$(wildcard constraints/rpe_top/*.sdc))
 TOP_ECO_END_ITER ?= 64
 .PHONY: top-eco
@@ -338,7 +350,24 @@ top-eco: top-route
 	  --vars ECO_END_ITER=$(TOP_ECO_END_ITER) --files $(TOP_ECO_FILES) $(TOP_WORK)/stamps/route -- \
 	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=constraints/rpe_top/eco.sdc 'ECO_FREE_PORTS=scan_en=0 scan_mode=0' \
+	  ECO_GRT_TCL=$(abspath flow/rpe_top/route_layers.tcl) \
 	  ECO_END_ITER=$(TOP_ECO_END_ITER)
+
+# Route mend on the routed top (flow/scripts/eco.tcl with ECO_REPAIR=0):
+# every net that the detailed route's report still names is routed again
+# from a new global route, and the result is written as 5_4_mend.odb and
+# as 5_route.odb, which top-finish reads. The route stage's own database,
+# 5_3_fillcell.odb, stays as it was.
+TOP_MEND_END_ITER ?= 10
+.PHONY: top-mend
+top-mend: top-route
+	$(STAGE) $(TOP_WORK) mend --outputs $(TOP_WORK)/results/5_4_mend.odb \
+	  --vars ECO_END_ITER=$(TOP_MEND_END_ITER) --files flow/scripts/eco.tcl flow/scripts/drc_nets.tcl \
+	  flow/scripts/route_args.tcl flow/rpe_top/route_layers.tcl $(TOP_WORK)/stamps/route -- \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_mend \
+	  ECO_REPAIR=0 ECO_DRC_REPORT=$(abspath $(TOP_WORK)/reports/5_route_drc.rpt) \
+	  ECO_GRT_TCL=$(abspath flow/rpe_top/route_layers.tcl) \
+	  'ECO_OUTPUT=5_4_mend.odb 5_route.odb' ECO_END_ITER=$(TOP_MEND_END_ITER)
 
 # The finish stage swaps cells between threshold-voltage flavours on the
 # routed wires before the final report (flow/rpe_top/final.tcl): drivers

@@ -126,6 +126,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RPE_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN      = 10
 
+# Repair aims 20% inside the slew and capacitance limits, as the slice's
+# does: run am's routed top read 2,610 pins over the 320 ps slew limit at SS
+# (runs/rpe_top_route_14.rst), where no repair had run on routed estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -133,11 +139,12 @@ export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL  = $(RPE_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RPE_FLOW)/route_done.tcl
 
-# Timing is repaired after the tree (clock.tcl), and the first routed pass
-# of the top leaves its last misses to an ECO on the routed database. The
-# repair inside the global-route stage is skipped, since on the top's
-# 100,000 cells it would hold the route back by most of an hour.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired after the tree (clock.tcl) on placement estimates, and
+# again in the global-route stage on the global route's parasitics: run am,
+# which skipped the second repair, read -86.7 ps after the tree and -253.8 ps
+# on its routed wires, on long nets with weak drivers and slews up to 650 ps
+# (runs/rpe_top_route_14.rst, section 5).
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_REPORT_METRICS     = 1
 
 # The kit has no antenna diode, so antenna repair in the global-route stage

@@ -16,6 +16,10 @@
 #                repair lifts (see below)
 # ECO_SKIP_ROUTE 1: repair and legalize only, and write no database, to see
 #                what a repair changes before an hour of routing
+# ECO_REPAIR     0: no repair; only the nets of ECO_DRC_REPORT are routed
+#                again (default 1)
+# ECO_DRC_REPORT a detailed router's violation report: every net that it
+#                names is routed again, from a new global route
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] route_args.tcl]
 set ::clock_tree_built 1
@@ -41,6 +45,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set eco_outputs [expr { [env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "5_4_eco.odb" }]
 set eco_end_iter [expr { [env_var_exists_and_non_empty ECO_END_ITER] ? $::env(ECO_END_ITER) : 64 }]
 set eco_skip_route [env_var_equals ECO_SKIP_ROUTE 1]
+set eco_repair [expr { ![env_var_equals ECO_REPAIR 0] }]
+set eco_drc_report [expr { [env_var_exists_and_non_empty ECO_DRC_REPORT] ? $::env(ECO_DRC_REPORT) : "" }]
+
+source [file join [file dirname [file normalize [info script]]] drc_nets.tcl]
+set eco_report_nets [expr { $eco_drc_report ne "" ? [eco_report_nets $eco_drc_report] : {} }]
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -100,8 +109,18 @@ foreach inst [$block getInsts] {
 # The flow's layer range, as its global-route step sets it (fastroute.tcl):
 # without it the incremental router may lay the new nets' guides above the
 # highest signal layer.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# ECO_GRT_TCL, where given, sets the block's own global-route layers and
+# derates in their place, as its route stage does; the flow's layer range is
+# set again before the detailed route.
+proc eco_flow_layers { } {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+if { [env_var_exists_and_non_empty ECO_GRT_TCL] } {
+  source $::env(ECO_GRT_TCL)
+} else {
+  eco_flow_layers
+}
 remove_fillers
 global_route -start_incremental
 
@@ -115,15 +134,19 @@ foreach pair $eco_free_ports {
   lassign [split $pair =] port value
   unset_case_analysis [get_ports $port]
 }
-repair_design_helper
+if { $eco_repair } {
+  repair_design_helper
+}
 foreach pair $eco_free_ports {
   lassign [split $pair =] port value
   set_case_analysis $value [get_ports $port]
 }
 # Buffer removal and pin swaps are left out, since they move routed pins of
 # cells that the repair does not otherwise touch.
-repair_timing_helper -setup -skip_buffer_removal -skip_pin_swap
-repair_timing_helper -hold -skip_buffer_removal -skip_pin_swap
+if { $eco_repair } {
+  repair_timing_helper -setup -skip_buffer_removal -skip_pin_swap
+  repair_timing_helper -hold -skip_buffer_removal -skip_pin_swap
+}
 
 # Only new and resized cells move during legalization.
 set locked {}
@@ -182,6 +205,27 @@ foreach name [array names before_place] {
   }
 }
 
+# A net that the router's report names is routed again from a new global
+# route: one of its pins is taken off and put back, which the incremental
+# global router sees as a change of the net, and its wires are destroyed.
+set eco_report_count 0
+foreach name $eco_report_nets {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [$net isSpecial] } {
+    utl::warn FLW 609 "net $name of the violation report is not a signal net here"
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] > 0 } {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set dirty($name) 1
+  incr eco_report_count
+}
+utl::info FLW 610 "$eco_report_count nets of the violation report to route again"
+
 set rerouted 0
 foreach name [array names dirty] {
   set net [$block findNet $name]
@@ -200,6 +244,7 @@ utl::info FLW 601 "$changed_cells cells changed, $rerouted nets to route again"
 # Without -allow_congestion the incremental router then rips up every net
 # that crosses an overflowed cell and destroys its wires.
 global_route -end_incremental -allow_congestion
+eco_flow_layers
 
 set unrouted 0
 foreach net [$block getNets] {
