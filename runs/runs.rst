@@ -142,4 +142,10 @@ rpe_top_route_13 al    rpe_top    global rt   --       --        --        185  
 rpe_top_route_14 am    rpe_top    det. route  --       --        --        --           8        --          --
 rpe_top_route_14 am    rpe_top    final       -210.4   -4420     -45.3     --           --       --          --
 rpe_top_route_14 am    rpe_top    sign-off    -210.4   -3717     -35.6     --           fail       --          --
+rpe_top_route_15 an    rpe_slice  clock tree  0.0      0         +9.8      --           --       --          --
+rpe_top_route_15 an    rpe_slice  global rt   --       --        --        0            --       --          --
+rpe_top_route_15 an    rpe_slice  final       +26.9    0         +0.1      0            0        21,217      60%
+rpe_top_route_15 an    rpe_slice  sign-off    +26.9    0         +0.08     --           0        21,217      60%
+rpe_top_route_15 an    rpe_top    clock tree  -81.8    -1466     -24.8     --           --       --          --
+rpe_top_route_15 an    rpe_top    global rt   -84.3    -1102     -5.9      306          --       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

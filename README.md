@@ -52,10 +52,16 @@ drain running at k = 2, over its steady part: the slice bench's
 `test=rate_k2` and the line-rate phase of the top bench's `test=workload`
 (`[power]` in `signoff/rpe_slice.toml` and `signoff/rpe_top.toml`).
 
-The slice was laid out from this RTL in run al (runs/rpe_top_route_13.rst,
-picture above). Its whole `signoff run` ends `SIGNOFF PASS` (28 checks): setup +4.3 ps and hold +0.7 ps in every mode and corner, shift included, IR 0.39% on VDD against 0.4% at 88.5 mW on the k = 2 workload (estimate), and equivalence, the RTL comparison, gate simulation, electrical, DRC, LVS and routing all pass. Outside the sign-off command, its clock
-skew in the project's target check is 110.2 ps against 94.1 ps and its
-utilization 59.8% against 50%; both stand in `signoff/pending`.
+The slice was laid out from this RTL in run an (runs/rpe_top_route_15.rst,
+picture above). Its whole `signoff run` ends `SIGNOFF PASS` (28 checks,
+recorded in `runs/signoff.csv`): setup +26.9 ps and hold +0.08 ps in every
+mode and corner, shift included, IR 0.39% on VDD against 0.4% at 88.4 mW
+on the k = 2 workload (estimate), and equivalence, the RTL comparison, gate
+simulation, electrical, DRC, LVS and routing all pass. Its hold margin at
+FF is thin: flat timing of both levels has read hold inside a block some
+picoseconds worse than the block alone. Outside the sign-off command, its
+utilization in the project's target check is 59.7% against 45% to 55%,
+which stands in `signoff/pending`; its clock skew of 80.0 ps passes.
 
 The top was laid out from this RTL in runs al and am
 (runs/rpe_top_route_13.rst, runs/rpe_top_route_14.rst, picture
@@ -112,14 +118,14 @@ and are estimates.
 | coverage, top | 90% lines and branches | 99.85%, 99.83% | `signoff run --only coverage` on the present RTL |
 | mutants, slice | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | `signoff run --only mutants` on the present RTL |
 | mutants, top | 85% and 70% | 90% (27 of 30), 95% (19 of 20) | `signoff run --only mutants` on the present RTL |
-| slice setup and hold, every mode and corner | 0 ps or better | +4.3 ps setup (SS), +0.7 ps hold (FF), shift included | run al, `runs/rpe_top_route_13.rst` (sign-off) |
-| slice DRC, LVS, routing, electrical | clean | pass | run al (sign-off) |
-| slice IR drop, k = 2 workload | 0.4% | 0.39% VDD, 0.28% VSS at 88.5 mW (estimate, typical SRAM power) | run al (sign-off) |
-| slice gate simulation | every run | 22 of 22 | run al (sign-off) |
-| slice utilization | 50% | 59.8% (open) | run al, `make check-targets` |
-| slice clock skew | 94.1 ps | 110.2 ps (open), insertion 327.0 to 437.2 ps | run al, `make check-targets` |
-| SLVT share | 25% at most | 7.9% (slice, run al); 0% (top, run am) | `make check-targets` |
-| slice cells at synthesis | 52,000 planned | 44,714 | run al |
+| slice setup and hold, every mode and corner | 0 ps or better | +26.9 ps setup (SS), +0.08 ps hold (FF), shift included | run an, `runs/rpe_top_route_15.rst` (sign-off) |
+| slice DRC, LVS, routing, electrical | clean | pass | run an (sign-off) |
+| slice IR drop, k = 2 workload | 0.4% | 0.39% VDD, 0.26% VSS at 88.4 mW (estimate, typical SRAM power) | run an (sign-off) |
+| slice gate simulation | every run | 22 of 22 | run an (sign-off) |
+| slice utilization | 45% to 55% | 59.7% (open) | run an, `make check-targets` |
+| slice clock skew | 94.1 ps | 80.0 ps, insertion 329.2 to 409.2 ps | run an, `make check-targets` |
+| SLVT share | 25% at most | 8.4% (slice, run an); 0% (top, run am) | `make check-targets` |
+| slice cells at synthesis | 52,000 planned | 44,692 | run an |
 | top cells at synthesis | 32,000 planned | 67,227 (open) | run al |
 | top early IR, grid alone | 2.0% | 1.58% VDD, 1.74% VDD_EC, 1.93% VSS (estimate) | `make ir-early`, run al |
 | top placed WNS, SS, OCV | -47 ps or better | -32.2 ps (TNS -37.5 ps) on ideal clocks | `runs/rpe_top_route_5.rst`, trial C |
@@ -135,13 +141,13 @@ and are estimates.
 | channels | 12 um at most | spine 39.94 um, gaps 17.99 um (open) | `runs/rpe_top_place_3.rst`, `runs/rpe_top_route_5.rst` |
 
 Open, each in `signoff/pending` with its figure: the slice's utilization
-and clock skew in the project's target check, and at the top the channel
+in the project's target check, and at the top the channel
 width, the cell count, the insertion delay and skew, a complete detailed
 route, setup, hold and slew, IR drop, and the four-state gates acceptance
 run. The top is laid out from the present RTL and not signed off.
 
 `runs/signoff.csv` holds the slice's main figures as written by `signoff
-run --record` in run al.
+run --record` in run an.
 
 The mutant check leaves survivors that no test allowed by the
 specification can show; the arguments for the earlier ones are in
