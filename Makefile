@@ -357,7 +357,11 @@ top-eco: top-route
 # every net that the detailed route's report still names is routed again
 # from a new global route, and the result is written as 5_4_mend.odb and
 # as 5_route.odb, which top-finish reads. The route stage's own database,
-# 5_3_fillcell.odb, stays as it was.
+# 5_3_fillcell.odb, stays as it was. It is not part of the chain: on run
+# an's routed top, with no cell changed and six nets to route again, its
+# detailed route counted 3,941,531 violations at 60% of its first round
+# after 12 minutes, as make top-eco's did on run ad, and was stopped
+# (runs/rpe_top_route_15.rst); the cause is not found.
 TOP_MEND_END_ITER ?= 10
 .PHONY: top-mend
 top-mend: top-route

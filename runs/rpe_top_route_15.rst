@@ -43,7 +43,11 @@ from synthesis.
     signoff run signoff/rpe_slice.toml -j 4 --record --out build/signoff/rpe_slice
     make check-targets BLOCK=rpe_slice
     make top-global-route TOP_NUM_CORES=10                  # 18:41 to 19:28 UTC
-    make top-route TOP_NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=24
+    make top-route TOP_NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=24   # to 21:06
+    make top-mend TOP_NUM_CORES=14                          # stopped, section 6
+    make top-finish TOP_NUM_CORES=14                        # 21:51 to 22:10
+    make top-image IMAGE_STAGE=6_final IMAGE_FILE=runs/rpe_top_final.png
+    signoff run signoff/rpe_top.toml -j 14 --out build/signoff/rpe_top
 
 =================  ===========  =================================================
 Step               Time         Notes
@@ -54,6 +58,9 @@ slice sign-off     1,503 s      SIGNOFF FAIL on record alone (setup moved)
 slice sign-off     1,676 s      with --record: SIGNOFF PASS
 slice targets      80 s         utilization 59.7% fails, as listed
 top to global rt   47 min       repair at global route 20 min of it
+top detailed rt    5,827 s      24 rounds, 14 violations left
+top route mend     20 min       stopped: 3.9 million violations (section 6)
+top finish         19 min       swaps for slew, setup and hold, GDS
 =================  ===========  =================================================
 
 3. The slice
@@ -112,3 +119,55 @@ to the enable of the egress output's clock gate
 before the port budget's reference register (read on placement estimates
 of the global route's database), so that the budget's 470 ps leaves too
 little; the next are the output stage's select registers.
+
+5. The top's detailed route and finish
+======================================
+
+Violations after each of the 24 rounds::
+
+    51,956  6,402  4,732  235  112  91  52  33  33  21  19  19
+        14     14     14   14   14  20  16  14  14  14  14  14
+
+Run am's route from run al's global route read 48,561, 5,184 and 4,155
+after rounds 0 to 2, and 8 from round 13. The 14 left, from
+``5_route_drc.rpt``, are 12 shorts and 2 spacing misses of six top nets
+with a slice's obstruction at its edge, as in runs ah, ai and am:
+
+- ``net5581`` with ``u_slice4`` and ``net6335`` with ``u_slice1``: five
+  shorts each, one on each layer from M2 to M6, a via stack about 0.9 um
+  inside the slices' west edge (x 271.2 um) at y 103.4 and 269.4 um, with
+  an M2 wire from the edge to it;
+- ``net11515``, ``net11644`` and ``bus_data[1490]`` with ``u_slice4`` and
+  ``net5939`` with ``u_slice1``: one M6 short or spacing miss each at the
+  slices' east edge (x 496.38 um), at y 53.6, 85.6, 113.9 and 269.8 um.
+
+The finish stage read, on the routed extraction and the flow's
+constraints (``flow/rpe_top/final.tcl``):
+
+- slew: 220 pins over 304 ps (95% of the limit) on 92 drivers, of them the
+  14 ``scan_out`` ports at 0.69 to 1.86 ns, which the hook cannot swap
+  since a port drives them; 70 drivers swapped to LVT;
+- setup -105.4 ps, TNS -1.62 ns before; 17 cells swapped over three
+  rounds, 13 kept, setup -105.4 ps, TNS -1.52 ns after;
+- hold -17.7 ps, TNS -0.21 ns before; 10 cells swapped, hold -17.3 ps,
+  TNS -0.17 ns after.
+
+Run am's finish read setup -253.8 ps and hold -47.4 ps before its swaps
+and 2,610 slew misses at sign-off; the repair at global route (section 4)
+takes setup to -105.4 ps and the slew misses to 220 on the same checks.
+
+6. The route mend
+=================
+
+``make top-mend`` (``flow/scripts/eco.tcl`` with ``ECO_REPAIR=0`` and the
+route's report) found the six nets, took a pin of each off and back,
+destroyed their wires and ran the incremental global route with the
+stage's layers (``flow/rpe_top/route_layers.tcl``): 0 cells changed, 6
+nets without wires. Its detailed route counted 3,941,531 violations at
+60% of its first round after 12 minutes, at 33 GB, and was stopped. This
+is the failure of ``make top-eco`` on run ad (runs/rpe_top_route_7.rst,
+section 3.3), now with no cell changed, so the ECO's cell changes were
+not its cause there; the incremental global route on a database read from
+file, or the router's start from it, is left as the suspect and was not
+isolated. The finish read the route stage's database, and ``make
+top-mend`` stays out of the chain.

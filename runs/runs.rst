@@ -148,4 +148,6 @@ rpe_top_route_15 an    rpe_slice  final       +26.9    0         +0.1      0    
 rpe_top_route_15 an    rpe_slice  sign-off    +26.9    0         +0.08     --           0        21,217      60%
 rpe_top_route_15 an    rpe_top    clock tree  -81.8    -1466     -24.8     --           --       --          --
 rpe_top_route_15 an    rpe_top    global rt   -84.3    -1102     -5.9      306          --       --          --
+rpe_top_route_15 an    rpe_top    det. route  --       --        --        --           14       --          --
+rpe_top_route_15 an    rpe_top    final       -105.4   -1521     -17.3     --           --       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======
