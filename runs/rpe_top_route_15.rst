@@ -171,3 +171,31 @@ not its cause there; the incremental global route on a database read from
 file, or the router's start from it, is left as the suspect and was not
 isolated. The finish read the route stage's database, and ``make
 top-mend`` stays out of the chain.
+
+7. Sign-off of the top
+======================
+
+``signoff run signoff/rpe_top.toml -j 14`` (22:11 to 23:27 UTC)::
+
+    SIGNOFF FAIL rpe_top (not signed off): 22 passed; failed: drc; open:
+    size, routing, ir, slack, clocks, electrical, record
+
+- drc failed only on its pending row, which matched nothing and is
+  removed: the top's GDS passes DRC. LVS passes.
+- slack: setup -84.2 ps at SS (27 endpoints, TNS -0.84 ns), egr_tready to
+  the egress output's clock gate; hold -12.9 ps at FF, -4.5 ps at SS and
+  -2.5 ps at TT.
+- electrical: 85 slew pins at SS (run am 2,610).
+- clocks: port skew 48.1 ps against 47.05 ps, clock slew 77.8 ps at
+  u_cfg/idle_q[4] at TT.
+- ir: VDD 2.3881%, VSS 2.259% (estimates).
+- routing: the route's 14 violations.
+
+8. Not run
+==========
+
+- Flat timing, the target check, the scan-shift check and the four-state
+  runs were not run on this top.
+- ``signoff run --record`` was not run for the top.
+- No ECO of setup, hold or slew ran on the routed top; the route mend
+  failed (section 6).

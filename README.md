@@ -63,17 +63,21 @@ picoseconds worse than the block alone. Outside the sign-off command, its
 utilization in the project's target check is 59.7% against 45% to 55%,
 which stands in `signoff/pending`; its clock skew of 80.0 ps passes.
 
-The top was laid out from this RTL in runs al and am
-(runs/rpe_top_route_13.rst, runs/rpe_top_route_14.rst, picture
-`runs/rpe_top_final.png`), from the slice's final views, and its whole
-`signoff run` ends SIGNOFF FAIL (19 passed; failed: crossings and power on configuration since mended, drc, lvs on a stale pending row, since removed; open: size, routing, ir, slack, clocks, electrical, record). The detailed route left 8 violations, top
-nets touching a slice's obstruction at its west or east edge. Setup misses
-by 210.4 ps at SS on long routed nets that no repair after routing has
-buffered, hold by 35.6 ps at FF in the TAP, and 2,610 pins miss the slew
-limit. IR drop on the k = 2 workload reads 2.349% on VDD and 2.258% on VSS against 2.0% at 613.0 mW (estimates). The cell count
-(64,581 against 48,000) and the record are open as well. LVS, crossings,
-equivalence, the RTL comparison, gate simulation, power and the other
-checks pass. Each miss stands in `signoff/pending` with its figure, and
+The top was laid out from this RTL in run an (runs/rpe_top_route_15.rst,
+picture `runs/rpe_top_final.png`), from the slice's final views, with
+timing, slew and load repaired on the global route's parasitics. Its whole
+`signoff run` ends SIGNOFF FAIL (22 passed; failed: drc, on its stale
+pending row alone, since removed; open: size, routing, ir, slack, clocks,
+electrical, record). DRC, LVS, crossings, equivalence, the RTL comparison,
+gate simulation and power pass. The detailed route left 14 violations,
+top nets touching a slice's obstruction at its west or east edge; the
+route mend that would route them again (`make top-mend`) failed and is
+outside the chain. Setup misses by 84.2 ps at SS on the input port
+`egr_tready` to the egress output's clock gate, hold by 12.9 ps at FF,
+85 pins miss the slew limit, the port skew is 48.1 ps against 47.05 ps,
+and IR drop reads 2.388% on VDD and 2.259% on VSS against 2.0%
+(estimates). The cell count (64,581 against 48,000) and the record are
+open as well. Each miss stands in `signoff/pending` with its figure, and
 the top is not signed off.
 
 The top's floorplan has channels wider than the plan's 12 um (a 40 um
