@@ -65,7 +65,8 @@ stage_files_cts          = $(wildcard flow/$(1)/clock.tcl)
 stage_files_scripts      = $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl flow/scripts/*.tcl)
 stage_files_late         = $(stage_files_global_place) $(stage_files_place) flow/$(1)/clock.tcl flow/$(1)/wire_rc.tcl flow/$(1)/clock_setup.tcl \
                            flow/$(1)/clock_trunk.tcl flow/$(1)/route.tcl flow/$(1)/route_layers.tcl flow/$(1)/route_done.tcl \
-                           flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl flow/scripts/drc_nets.tcl \
+                           flow/scripts/write_views.tcl flow/scripts/save_image.tcl flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/drc_nets.tcl \
+                           flow/$(1)/eco_edits.tcl \
                            flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl flow/$(1)/route_more.tcl \
                            flow/$(1)/route_start.tcl flow/$(1)/route_resume.tcl \
                            flow/scripts/scan_order.tcl flow/scripts/route_args.tcl flow/scripts/input_sources.tcl \
@@ -123,11 +124,13 @@ finish: route
 	$(STAGE) $(WORK) finish --files flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl $(FINISH_FILES_$(BLOCK)) -- \
 	  $(ORFS) do-finish do-gds $(FINISH_VARS_$(BLOCK))
 
-# Timing ECO on the routed database, written as 5_4_eco.odb beside it. It is
-# not part of the chain yet: its detailed routing still passes over the
-# whole die and takes about an hour (runs/rpe_slice_eco_1.rst).
+# Timing ECO on the routed database, written as 5_4_eco.odb beside it, after
+# an extraction in a session of its own (flow/scripts/eco_extract.tcl). It
+# is not part of the slice's chain: its detailed routing still passes over
+# the whole die and takes about an hour (runs/rpe_slice_eco_1.rst).
 .PHONY: eco
 eco:
+	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # ----------------------------------------------------------------------------
@@ -332,46 +335,37 @@ top-route-resume:
 # layout that sign-off reads.
 TOP_SLICE_GDS = build/rpe_slice/results/6_final.gds
 
-# Timing ECO on the routed top (flow/scripts/eco.tcl): extraction, repair
-# against the functional mode's sign-off constraints (constraints/rpe_top/
-# eco.sdc), legalization of the new and resized cells only, and a detailed
-# route of the nets that changed. It reads 5_3_fillcell.odb, which stays as
-# the route stage left it, and writes 5_4_eco.odb. It is not yet part of the
-# chain: on the top's first routed database its detailed route counted
-# 552,323 violations a tenth of the way through its first round
-# (runs/rpe_top_route_7.rst), so top-finish still reads the route stage's
-# database. TOP_ECO_END_ITER is the last round of its detailed route.
-TOP_ECO_FILES = flow/scripts/eco.tcl flow/scripts/drc_nets.tcl flow/scripts/route_args.tcl flow/rpe_top/route_layers.tcl \
+# Timing ECO on the routed top, in two sessions. flow/scripts/eco_extract.tcl
+# extracts the route stage's database, 5_3_fillcell.odb, which stays as the
+# route stage left it; an extraction in the ECO's own session made its
+# detailed route count 626,757 violations a tenth of the way through its
+# first round (runs/rpe_top_route_16.rst). flow/scripts/eco.tcl then reads
+# that extraction, moves two register clock pins (flow/rpe_top/eco_edits.tcl),
+# repairs slew, load, setup and hold against the functional mode's sign-off
+# constraints (constraints/rpe_top/eco.sdc), legalizes the new and resized
+# cells only, routes again every net that changed and every net that the
+# route stage's violation report names, and writes 5_4_eco.odb and
+# 5_route.odb, which top-finish reads. TOP_ECO_END_ITER is the last round of
+# its detailed route.
+TOP_ECO_FILES = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/drc_nets.tcl flow/scripts/route_args.tcl \
+                flow/rpe_top/route_layers.tcl flow/rpe_top/eco_edits.tcl \
                 $(filter-out constraints/rpe_top/flow.sdc,$(wildcard constraints/rpe_top/*.sdc))
-TOP_ECO_END_ITER ?= 64
+TOP_ECO_END_ITER ?= 10
 .PHONY: top-eco
 top-eco: top-route
 	$(STAGE) $(TOP_WORK) eco --outputs $(TOP_WORK)/results/5_4_eco.odb \
 	  --vars ECO_END_ITER=$(TOP_ECO_END_ITER) --files $(TOP_ECO_FILES) $(TOP_WORK)/stamps/route -- \
-	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-run
+
+.PHONY: top-eco-run
+top-eco-run:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=constraints/rpe_top/eco.sdc 'ECO_FREE_PORTS=scan_en=0 scan_mode=0' \
 	  ECO_GRT_TCL=$(abspath flow/rpe_top/route_layers.tcl) \
-	  ECO_END_ITER=$(TOP_ECO_END_ITER)
-
-# Route mend on the routed top (flow/scripts/eco.tcl with ECO_REPAIR=0):
-# every net that the detailed route's report still names is routed again
-# from a new global route, and the result is written as 5_4_mend.odb and
-# as 5_route.odb, which top-finish reads. The route stage's own database,
-# 5_3_fillcell.odb, stays as it was. It is not part of the chain: on run
-# an's routed top, with no cell changed and six nets to route again, its
-# detailed route counted 3,941,531 violations at 60% of its first round
-# after 12 minutes, as make top-eco's did on run ad, and was stopped
-# (runs/rpe_top_route_15.rst); the cause is not found.
-TOP_MEND_END_ITER ?= 10
-.PHONY: top-mend
-top-mend: top-route
-	$(STAGE) $(TOP_WORK) mend --outputs $(TOP_WORK)/results/5_4_mend.odb \
-	  --vars ECO_END_ITER=$(TOP_MEND_END_ITER) --files flow/scripts/eco.tcl flow/scripts/drc_nets.tcl \
-	  flow/scripts/route_args.tcl flow/rpe_top/route_layers.tcl $(TOP_WORK)/stamps/route -- \
-	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_mend \
-	  ECO_REPAIR=0 ECO_DRC_REPORT=$(abspath $(TOP_WORK)/reports/5_route_drc.rpt) \
-	  ECO_GRT_TCL=$(abspath flow/rpe_top/route_layers.tcl) \
-	  'ECO_OUTPUT=5_4_mend.odb 5_route.odb' ECO_END_ITER=$(TOP_MEND_END_ITER)
+	  ECO_EDIT_TCL=$(abspath flow/rpe_top/eco_edits.tcl) \
+	  ECO_DRC_REPORT=$(abspath $(TOP_WORK)/reports/5_route_drc.rpt) \
+	  'ECO_OUTPUT=5_4_eco.odb 5_route.odb' ECO_END_ITER=$(TOP_ECO_END_ITER)
 
 # The finish stage swaps cells between threshold-voltage flavours on the
 # routed wires before the final report (flow/rpe_top/final.tcl): drivers
@@ -382,8 +376,8 @@ top-mend: top-route
 TOP_FINISH_FILES = $(TOP_SLICE_GDS) flow/rpe_top/final.tcl flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl \
                    flow/scripts/setup_swap.tcl flow/scripts/setup_check.tcl \
                    $(addprefix constraints/rpe_top/,eco.sdc func.sdc scan_idle.sdc)
-top-finish: top-route
-	$(STAGE) $(TOP_WORK) finish --files $(TOP_FINISH_FILES) -- $(TOP_ORFS) do-finish do-gds \
+top-finish: top-eco
+	$(STAGE) $(TOP_WORK) finish --files $(TOP_FINISH_FILES) $(TOP_WORK)/stamps/eco -- $(TOP_ORFS) do-finish do-gds \
 	  ADDITIONAL_GDS=$(abspath $(TOP_SLICE_GDS)) PRE_FINAL_REPORT_TCL=$(abspath flow/rpe_top/final.tcl) \
 	  SETUP_CHECK_SDC=$(abspath constraints/rpe_top/eco.sdc) SLEW_CHECK_SHARE=0.95
 

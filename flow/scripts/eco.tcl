@@ -6,6 +6,8 @@
 # The routed database, with its fill cells, is the stage's input and stays
 # as it is, so the ECO gives the same result when it runs again.
 #
+# ECO_INPUT      routed database to start from (default 5_3_fillcell.odb);
+#                eco_extract.tcl must have extracted the same one
 # ECO_SDC        constraints to repair against, instead of the flow's: the
 #                top repairs against a sign-off mode's SDC, which times paths
 #                that the flow's SDC leaves to other modes
@@ -20,9 +22,13 @@
 #                again (default 1)
 # ECO_DRC_REPORT a detailed router's violation report: every net that it
 #                names is routed again, from a new global route
+# ECO_EDIT_TCL   a block's own netlist edits, sourced ahead of the repair
+# ECO_GLOBAL_ROUTE 0: no incremental global route; the nets to route again
+#                keep the guides of the route stage (default 1)
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] route_args.tcl]
 set ::clock_tree_built 1
+set eco_input [expr { [env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_3_fillcell.odb" }]
 if { [env_var_exists_and_non_empty ECO_SDC] } {
   # load_design reads its SDC from the results folder: a file there sources
   # the checkout's, which finds its pieces beside itself.
@@ -31,10 +37,10 @@ if { [env_var_exists_and_non_empty ECO_SDC] } {
   puts $stream "set ::clock_tree_built 1"
   puts $stream "source [file normalize $::env(ECO_SDC)]"
   close $stream
-  load_design 5_3_fillcell.odb 5_4_eco_input.sdc
+  load_design $eco_input 5_4_eco_input.sdc
   source $::env(BLOCK_SETUP)
 } else {
-  load_design 5_3_fillcell.odb 5_route.sdc
+  load_design $eco_input 5_route.sdc
   source $::env(BLOCK_SETUP)
   read_sdc $::env(BLOCK_SDC)
 }
@@ -47,6 +53,7 @@ set eco_end_iter [expr { [env_var_exists_and_non_empty ECO_END_ITER] ? $::env(EC
 set eco_skip_route [env_var_equals ECO_SKIP_ROUTE 1]
 set eco_repair [expr { ![env_var_equals ECO_REPAIR 0] }]
 set eco_drc_report [expr { [env_var_exists_and_non_empty ECO_DRC_REPORT] ? $::env(ECO_DRC_REPORT) : "" }]
+set eco_global_route [expr { ![env_var_equals ECO_GLOBAL_ROUTE 0] }]
 
 source [file join [file dirname [file normalize [info script]]] drc_nets.tcl]
 set eco_report_nets [expr { $eco_drc_report ne "" ? [eco_report_nets $eco_drc_report] : {} }]
@@ -54,17 +61,22 @@ set eco_report_nets [expr { $eco_drc_report ne "" ? [eco_report_nets $eco_drc_re
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-# Nets that the repair changes are estimated from placement, and every other
-# net keeps its extracted parasitics, so the placement estimate is made first
-# and the extraction read over it.
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The routed wires are extracted in a session of their own
+# (eco_extract.tcl), since an extraction in this session breaks its detailed
+# route. Nets that the repair changes are estimated from placement, and every
+# other net keeps its extracted parasitics, so the placement estimate is made
+# first and the extraction read over it.
 set spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+if { ![file exists $spef] } {
+  utl::error FLW 606 "no extraction $spef: run eco_extract.tcl first"
 }
+proc eco_read_parasitics { spef } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+eco_read_parasitics $spef
 
 utl::info FLW 600 "before repair"
 report_worst_slack -max
@@ -122,7 +134,17 @@ if { [env_var_exists_and_non_empty ECO_GRT_TCL] } {
   eco_flow_layers
 }
 remove_fillers
-global_route -start_incremental
+if { $eco_global_route } {
+  global_route -start_incremental
+}
+
+# The edits leave the parasitics of the nets that they change out of date,
+# which the resizer refuses (EST-0104), so the parasitics are read again;
+# those nets keep the extraction of their old pins until they are routed.
+if { [env_var_exists_and_non_empty ECO_EDIT_TCL] } {
+  source $::env(ECO_EDIT_TCL)
+  eco_read_parasitics $spef
+}
 
 # The resizer leaves a net alone whose value case analysis holds, so a
 # port held in the repair's mode but switching in another keeps its slew
@@ -243,7 +265,9 @@ utl::info FLW 601 "$changed_cells cells changed, $rerouted nets to route again"
 # Reloaded from the guides, the slice's global route shows overflow.
 # Without -allow_congestion the incremental router then rips up every net
 # that crosses an overflowed cell and destroys its wires.
-global_route -end_incremental -allow_congestion
+if { $eco_global_route } {
+  global_route -end_incremental -allow_congestion
+}
 eco_flow_layers
 
 set unrouted 0
@@ -281,17 +305,20 @@ if { ![design_is_routed] } {
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
+# The databases are written before the closing extraction, which leaves
+# them as the router wrote them.
+foreach output $eco_outputs {
+  orfs_write_db $::env(RESULTS_DIR)/$output
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_output.spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-utl::info FLW 603 "after repair"
+utl::info FLW 603 "after repair, on the ECO's extraction"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
-
-foreach output $eco_outputs {
-  orfs_write_db $::env(RESULTS_DIR)/$output
-}
