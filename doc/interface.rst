@@ -342,7 +342,7 @@ Port                Dir  Width  Function
 ``vrd_ttag``        out  16     TTAG of the PDU
 ``vrd_datao``       out  16     DATAO bits 15:0 of the PDU
 ``idle``            out  1      nothing in flight and no slot in DRAIN
-``mbist_start``     in   1      MBIST run request, a level in the ``tck`` domain
+``mbist_start``     in   1      MBIST run request, a level (rises as in 11.2)
 ``mbist_done``      out  1      MBIST finished, a level
 ``mbist_fail``      out  10     MBIST failure per SRAM, a level
 ``scan_en``         in   1      scan shift enable
@@ -566,8 +566,13 @@ end. Clearing bit ``s`` ends MBIST, clears done and fail, and clears the
 slice's slot table and parity, and leaves COEF as they are. ``in_ready`` is 0
 from the start of MBIST until that clear is done. Traffic to a slice in MBIST
 is held back by ``in_ready``, and an open stripe is lost, so MBIST is run with
-the slice quiet. The MBIST request, done and fail cross between ``tck`` and
-``clk`` as levels through two-stage synchronizers. The drop counters are read
+the slice quiet. MBIST resets the slice's receive unit, so the top raises the
+slice's ``mbist_start`` only at a PDU boundary: once bit ``s`` is set, no new
+PDU is sent to the slice, and MBIST starts when the PDU being sent has been
+sent whole and the slice's ``idle`` is 1. A PDU that meets the start of MBIST
+is therefore answered before it, or is held back and answered after the
+clear, which has closed its slot, with a fail. The MBIST request, done and fail cross
+between ``tck`` and ``clk`` as levels through two-stage synchronizers. The drop counters are read
 through two-stage synchronizers too, and are read correctly only while they are
 not counting.
 

@@ -352,6 +352,22 @@ A narrow sends sub-beat ``j`` of its oldest entry while its registered copy of
 credit pulses of the east column pass one relay register in column 1 on their
 way to the ``ing_credit`` register.
 
+A narrow also starts its slice's MBIST. It takes the slice's MBIST_CTRL bit
+through ``rpe_sync`` and, while the bit is 1, sends no first sub-beat of a
+PDU. ``mbist_start`` rises once no PDU is open, four cycles have passed since
+the last sub-beat, so that the slice's ``idle`` past the clamp counts it, and
+that ``idle`` is 1. It falls with the bit, and the narrow sends again seven
+cycles later, when the slice has lowered ``in_ready`` for its MBIST and the
+clear after it. Beats that wait keep their entries, so their credits wait too.
+
+=========================  ==================  =================================================
+Signal                     Direction           Meaning
+=========================  ==================  =================================================
+``mbist_request[5:0]``     tap to narrow       MBIST_CTRL, a level in the ``tck`` domain
+``idle[5:0]``              clamp to narrow     ``idle`` past the clamp cells
+``mbist_start[5:0]``       narrow to slice     MBIST run request on ``clk``
+=========================  ==================  =================================================
+
 4.2 Configuration and clamps
 ----------------------------
 
@@ -436,8 +452,9 @@ a data path.
 
 ``rpe_tap`` registers ``mbist_done`` and ``mbist_fail`` of every slice on
 ``clk`` past the clamp cells, then takes them and both drop counters into the
-``tck`` domain through ``rpe_sync``. ``mbist_start`` comes straight from the
-MBIST_CTRL update register, which Test-Logic-Reset and ``trst_n`` clear. The
+``tck`` domain through ``rpe_sync``. Its ``mbist_start`` outputs come straight
+from the MBIST_CTRL update register, which Test-Logic-Reset and ``trst_n``
+clear, and go to the narrows (section 4.1). The
 instruction and data registers are updated on the rising edge of ``tck`` that
 leaves Update-IR or Update-DR.
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // rpe_narrow.sv
-// Four-entry beat buffer and 128-bit sub-beat sender
+// Four-entry beat buffer, 128-bit sub-beat sender and MBIST start gate
 // ============================================================================
 
 module rpe_narrow (
@@ -20,7 +20,11 @@ module rpe_narrow (
   output logic [15:0]  in_keep,
   output logic         in_last,
 
-  output logic         credit
+  output logic         credit,
+
+  input  logic         mbist_request,
+  input  logic         slice_idle,
+  output logic         mbist_start
 );
 
   // ==========================================================================
@@ -71,6 +75,8 @@ module rpe_narrow (
   // ==========================================================================
 
   logic       ready_q;
+  logic       hold;
+  logic       pdu_open;
   logic [1:0] sub;
   logic [1:0] last_sub;
   logic [3:0] last_bytes;
@@ -81,7 +87,7 @@ module rpe_narrow (
   assign last_sub = entry_index[read_pointer][5:4];
   assign last_bytes = entry_index[read_pointer][3:0];
   assign final_sub = (sub == last_sub);
-  assign send = ready_q && (count != 3'd0);
+  assign send = ready_q && (count != 3'd0) && !(hold && !pdu_open);
   assign free = send && final_sub;
 
   always_comb begin
@@ -177,6 +183,54 @@ module rpe_narrow (
       ready_q <= in_ready;
       in_valid <= send;
       credit <= free;
+    end
+  end
+
+  // ==========================================================================
+  // MBIST start
+  // ==========================================================================
+
+  // The slice's MBIST resets its receive unit, which drops a PDU that it has
+  // partly taken. MBIST_CTRL is written on tck, so the request is synchronized
+  // here and first holds the sender at the next PDU boundary. mbist_start
+  // rises once no PDU is open, the last sub-beat has had four cycles to make
+  // the slice's idle 0, and idle is 1, so the slice has given the verdict of
+  // every PDU that it took. It falls with the request, and the sender stays
+  // held for seven more cycles, until the slice has seen the request and
+  // lowered in_ready. Sub-beats that the hold keeps back stay in the entries.
+  logic       request;
+  logic [2:0] quiet_count;
+  logic [2:0] release_count;
+
+  rpe_sync u_mbist_sync (
+    .clk (clk),
+    .d   (mbist_request),
+    .q   (request)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+      pdu_open <= 1'b0;
+      quiet_count <= 3'd0;
+      release_count <= 3'd0;
+      mbist_start <= 1'b0;
+    end else begin
+      hold <= request || mbist_start || (release_count != 3'd0);
+      if (send) begin
+        pdu_open <= !(final_sub && entry_last[read_pointer]);
+      end
+      if (!hold || pdu_open) begin
+        quiet_count <= 3'd0;
+      end else if (quiet_count != 3'd4) begin
+        quiet_count <= quiet_count + 3'd1;
+      end
+      if (mbist_start) begin
+        release_count <= 3'd7;
+      end else if (release_count != 3'd0) begin
+        release_count <= release_count - 3'd1;
+      end
+      mbist_start <= request && (mbist_start || ((quiet_count == 3'd4) && slice_idle));
     end
   end
 

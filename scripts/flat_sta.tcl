@@ -130,21 +130,16 @@ if {$code} {
   finish
 }
 
-# crossings.sdc ends the MBIST request bound on the slices' mbist_start pins.
-# In the flat netlist these are hierarchical pins and no endpoints, so the
-# bound and its hold exception are given through them instead. Any other
-# constraint that matches nothing fails.
+# A constraint that matches nothing fails.
 set dropped {}
 foreach line [split $sdc_log "\n"] {
-  if {[regexp {^Warning} $line] && ![regexp {'u_slice\d/mbist_start' is not a valid endpoint} $line]} {
+  if {[regexp {^Warning} $line]} {
     lappend dropped $line
   }
 }
 if {[llength $dropped]} {
   result 0 sdc "[llength $dropped] warnings, first: [lindex $dropped 0]"
 }
-set_max_delay -ignore_clock_latency 941 -from [get_clocks tck] -through [get_pins u_slice*/mbist_start]
-set_false_path -hold -from [get_clocks tck] -through [get_pins u_slice*/mbist_start]
 
 # The top's SDC carries no derate for the SRAM inside the slices, so the
 # slice's own twice-the-OCV derate on its typical-only view is added here.

@@ -91,9 +91,9 @@ from   = ["trst_n"]
 reason = "IEEE 1149.1 TAP reset: it clears the TAP registers asynchronously while tms is held high, so the controller stays in Test-Logic-Reset when it is released"
 
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from   = ["u_tap/mbist_start*"]
-reason = "MBIST requests, levels into rpe_sync inside each slice, which the slice's own sign-off checks"
+reason = "MBIST requests, levels into rpe_sync in each slice's narrow"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -27,6 +27,7 @@ module rpe_top_tb;
   localparam int RACE_NONE  = 0;
   localparam int RACE_OPEN  = 1;
   localparam int RACE_ABORT = 2;
+  localparam int RACE_MBIST = 3;
 
   localparam int BENCH_FREE = 0;
   localparam int BENCH_OPEN = 1;
@@ -354,18 +355,19 @@ module rpe_top_tb;
   task automatic run_test();
     $display("TEST %s seed %0d period %0.3f ns tck offset %0.4f ns", test_name, seed, period_ns, tck_offset_ns);
     case (test_name)
-      "workload":    test_workload();
-      "power":       test_power();
-      "config":      test_config();
-      "fairness":    test_fairness();
-      "mbist":       test_mbist();
-      "reset_core":  test_reset_core();
-      "reset_tap":   test_reset_tap();
-      "reset_min":   test_reset_min();
-      "reset_sweep": test_reset_sweep();
-      "errors":      test_errors();
-      "random":      test_random();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "power":         test_power();
+      "config":        test_config();
+      "fairness":      test_fairness();
+      "mbist":         test_mbist();
+      "mbist_traffic": test_mbist_traffic();
+      "reset_core":    test_reset_core();
+      "reset_tap":     test_reset_tap();
+      "reset_min":     test_reset_min();
+      "reset_sweep":   test_reset_sweep();
+      "errors":        test_errors();
+      "random":        test_random();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   endtask
@@ -2274,6 +2276,98 @@ module rpe_top_tb;
     run_stripes(slices, 1'b1);
     wait_quiet();
     tap_check_drop_count("after MBIST");
+
+    // Traffic that meets the start of MBIST
+    watchdog_cycles = cycle + 250000;
+    mbist_traffic_cases();
+  endtask
+
+  // ==========================================================================
+  // Traffic that meets the start of MBIST
+  // ==========================================================================
+
+  // PDUs to one open k = 1 slot reach the slice while its MBIST request
+  // crosses into clk (interface sections 6.2 and 11.2). The sender holds its
+  // credits as usual, so beats wait behind in_ready. Each PDU must get one
+  // verdict, in order, under its own TTAG and DATAO: a pass before MBIST or a
+  // fail after it, once the slot table is clear (RACE_MBIST leaves the pass
+  // bit to the slice and checks the rest). No strip completes, so no parity
+  // word is due. With burst = 1 eight PDUs of 40 data bytes are queued in
+  // cycle lead after the request's update. Otherwise twelve PDUs of 16 to 320
+  // bytes are queued lead cycles after the request's data scan starts, so
+  // that the update meets a stream at a point that lead moves.
+  task automatic mbist_traffic_case(int s, int lead, bit burst);
+    int          slices[$];
+    int          slot;
+    int          count;
+    pdu_record   record;
+    logic [59:0] failed;
+    logic [127:0] unused;
+
+    slices = '{s};
+    open_slots(slices, 1);
+    slot = -1;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_use[s][i] == BENCH_OPEN) begin
+        slot = i;
+      end
+    end
+    count = burst ? 8 : 12;
+    tap_instruction(IR_MBIST_CTRL);
+    fork
+      tap_data(6, 128'(6'(1 << s)), unused);
+      begin
+        if (burst) begin
+          @(tap_update_event);
+        end
+        #(real'(lead) * period_ns + 0.11);
+        for (int i = 0; i < count; i++) begin
+          record = queue_pdu(s, make_pdu(slot_tag[s][slot], burst ? 256 * i : 320 * i,
+                                         burst ? 40 : random_range(16, 320), !burst), RACE_MBIST);
+        end
+      end
+    join
+    tap_mbist_wait(6'(1 << s), 12, failed);
+    if (failed !== '0) begin
+      fail($sformatf("MBIST fail bits %h with traffic at lead %0d", failed, lead));
+    end
+    tap_mbist_request(6'h00);
+    tap_mbist_wait(6'h00, 4, failed);
+    model[s].clear();
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_use[s][i] = BENCH_FREE;
+    end
+    wait_quiet();
+  endtask
+
+  // Eight bursts, one in each cycle from the update on, and six streams,
+  // on one slice of the powered-up top
+  task automatic mbist_traffic_cases();
+    int s;
+
+    s = random_range(0, SLICES - 1);
+    $display("NOTE MBIST with traffic on slice %0d", s);
+    for (int lead = 0; lead < 8; lead++) begin
+      mbist_traffic_case(s, lead, 1'b1);
+    end
+    for (int trial = 0; trial < 6; trial++) begin
+      mbist_traffic_case(s, random_range(120, 200), 1'b0);
+    end
+  endtask
+
+  // The cases alone; test=mbist runs them too.
+  task automatic test_mbist_traffic();
+    int slices[$];
+
+    watchdog_cycles = 400000;
+    credit_response = 1;
+    ready_percent = 100;
+    power_on_reset(12, 20.0);
+    power_up(1'b0);
+    mbist_traffic_cases();
+    slices = '{0, 1, 2, 3, 4, 5};
+    run_stripes(slices, 1'b0);
+    wait_quiet();
   endtask
 
   // ==========================================================================

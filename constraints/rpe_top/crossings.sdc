@@ -4,11 +4,13 @@
 # ============================================================================
 
 # MBIST requests, tck to clk
-# Each request is a level that enters rpe_sync inside its slice. It is bounded
-# to one core period so that it reaches the synchronizer within a cycle, and
-# has no hold relation between the clocks.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks tck] -to [get_pins u_slice*/mbist_start]
-set_false_path -hold -from [get_clocks tck] -to [get_pins u_slice*/mbist_start]
+# Each request is a level that enters rpe_sync in its slice's narrow, which
+# raises the slice's mbist_start on clk. It is bounded to one core period so
+# that it reaches the synchronizer within a cycle, and has no hold relation
+# between the clocks.
+set mbist_synchronizers [get_cells u_narrow*/u_mbist_sync/meta*]
+set_max_delay -ignore_clock_latency 941 -from [get_clocks tck] -to $mbist_synchronizers
+set_false_path -hold -from [get_clocks tck] -to $mbist_synchronizers
 
 # MBIST status and drop counters, clk to tck
 # Done, fail and the two drop counters are levels into rpe_sync in the TAP,

@@ -25,7 +25,7 @@ lint:
 	  -Wno-UNUSEDSIGNAL
 
 # One binary per test, each with the units it needs
-rpe_narrow_tb_FILES         := rtl/rpe_clock_gate.sv rtl/rpe_narrow.sv
+rpe_narrow_tb_FILES         := rtl/rpe_clock_gate.sv rtl/rpe_sync.sv rtl/rpe_narrow.sv
 rpe_ingress_tb_FILES        := rtl/rpe_ingress.sv
 rpe_cfg_tb_FILES            := rtl/rpe_clock_gate.sv rtl/rpe_cfg.sv
 rpe_tap_tb_FILES            := rtl/rpe_sync.sv rtl/rpe_tap.sv

@@ -21,20 +21,23 @@ module rpe_narrow_tb;
   always #0.5 clk = !clk;
 
   rpe_narrow dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .group_rst_n ({4{rst_n}}),
-    .scan_en     (1'b0),
-    .bus_valid   (bus_valid),
-    .bus_data    (bus_data),
-    .bus_index   (bus_index),
-    .bus_last    (bus_last),
-    .in_valid    (in_valid),
-    .in_ready    (in_ready),
-    .in_data     (in_data),
-    .in_keep     (in_keep),
-    .in_last     (in_last),
-    .credit      (credit)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .group_rst_n   ({4{rst_n}}),
+    .scan_en       (1'b0),
+    .bus_valid     (bus_valid),
+    .bus_data      (bus_data),
+    .bus_index     (bus_index),
+    .bus_last      (bus_last),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_keep       (in_keep),
+    .in_last       (in_last),
+    .credit        (credit),
+    .mbist_request (1'b0),
+    .slice_idle    (1'b1),
+    .mbist_start   ()
   );
 
   // ==========================================================================
