@@ -335,18 +335,21 @@ top-route-resume:
 # layout that sign-off reads.
 TOP_SLICE_GDS = build/rpe_slice/results/6_final.gds
 
-# Timing ECO on the routed top, in two sessions. flow/scripts/eco_extract.tcl
-# extracts the route stage's database, 5_3_fillcell.odb, which stays as the
-# route stage left it; an extraction in the ECO's own session made its
-# detailed route count 626,757 violations a tenth of the way through its
-# first round (runs/rpe_top_route_16.rst). flow/scripts/eco.tcl then reads
-# that extraction, moves two register clock pins (flow/rpe_top/eco_edits.tcl),
-# repairs slew, load, setup and hold against the functional mode's sign-off
-# constraints (constraints/rpe_top/eco.sdc), legalizes the new and resized
-# cells only, routes again every net that changed and every net that the
-# route stage's violation report names, and writes 5_4_eco.odb and
-# 5_route.odb, which top-finish reads. TOP_ECO_END_ITER is the last round of
-# its detailed route.
+# Timing ECO on the routed top, in two sessions, outside the chain.
+# flow/scripts/eco_extract.tcl extracts the route stage's database,
+# 5_3_fillcell.odb, which stays as the route stage left it; an extraction in
+# the ECO's own session made its detailed route count 626,757 violations a
+# tenth of the way through its first round (runs/rpe_top_route_16.rst).
+# flow/scripts/eco.tcl then reads that extraction, moves two register clock
+# pins (flow/rpe_top/eco_edits.tcl, which names registers of run an's
+# layout, commit e831d8e, and stops when one is missing), repairs slew, load,
+# setup and hold against the functional mode's sign-off constraints
+# (constraints/rpe_top/eco.sdc), legalizes the new and resized cells only,
+# routes again every net that changed and every net that the route stage's
+# violation report names, and writes 5_4_eco.odb. On run an's routed top its
+# detailed route stopped in its third round with DRT-1231, a pin without an
+# access point (runs/rpe_top_route_16.rst), so top-finish reads the route
+# stage's database. TOP_ECO_END_ITER is the last round of its detailed route.
 TOP_ECO_FILES = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/drc_nets.tcl flow/scripts/route_args.tcl \
                 flow/rpe_top/route_layers.tcl flow/rpe_top/eco_edits.tcl \
                 $(filter-out constraints/rpe_top/flow.sdc,$(wildcard constraints/rpe_top/*.sdc))
@@ -365,7 +368,7 @@ top-eco-run:
 	  ECO_GRT_TCL=$(abspath flow/rpe_top/route_layers.tcl) \
 	  ECO_EDIT_TCL=$(abspath flow/rpe_top/eco_edits.tcl) \
 	  ECO_DRC_REPORT=$(abspath $(TOP_WORK)/reports/5_route_drc.rpt) \
-	  'ECO_OUTPUT=5_4_eco.odb 5_route.odb' ECO_END_ITER=$(TOP_ECO_END_ITER)
+	  ECO_OUTPUT=5_4_eco.odb ECO_END_ITER=$(TOP_ECO_END_ITER)
 
 # The finish stage swaps cells between threshold-voltage flavours on the
 # routed wires before the final report (flow/rpe_top/final.tcl): drivers
@@ -376,8 +379,8 @@ top-eco-run:
 TOP_FINISH_FILES = $(TOP_SLICE_GDS) flow/rpe_top/final.tcl flow/scripts/slew_swap.tcl flow/scripts/slew_check.tcl \
                    flow/scripts/setup_swap.tcl flow/scripts/setup_check.tcl \
                    $(addprefix constraints/rpe_top/,eco.sdc func.sdc scan_idle.sdc)
-top-finish: top-eco
-	$(STAGE) $(TOP_WORK) finish --files $(TOP_FINISH_FILES) $(TOP_WORK)/stamps/eco -- $(TOP_ORFS) do-finish do-gds \
+top-finish: top-route
+	$(STAGE) $(TOP_WORK) finish --files $(TOP_FINISH_FILES) -- $(TOP_ORFS) do-finish do-gds \
 	  ADDITIONAL_GDS=$(abspath $(TOP_SLICE_GDS)) PRE_FINAL_REPORT_TCL=$(abspath flow/rpe_top/final.tcl) \
 	  SETUP_CHECK_SDC=$(abspath constraints/rpe_top/eco.sdc) SLEW_CHECK_SHARE=0.95
 

@@ -150,4 +150,6 @@ rpe_top_route_15 an    rpe_top    clock tree  -81.8    -1466     -24.8     --   
 rpe_top_route_15 an    rpe_top    global rt   -84.3    -1102     -5.9      306          --       --          --
 rpe_top_route_15 an    rpe_top    det. route  --       --        --        --           14       --          --
 rpe_top_route_15 an    rpe_top    final       -105.4   -1521     -17.3     --           --       --          --
+rpe_top_route_15 an    rpe_top    sign-off    -84.2    -840      -12.9     --           0        --          --
+rpe_top_route_16 ao    rpe_top    ECO route   --       --        --        --           stopped  --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

@@ -11,8 +11,7 @@
 # ECO_SDC        constraints to repair against, instead of the flow's: the
 #                top repairs against a sign-off mode's SDC, which times paths
 #                that the flow's SDC leaves to other modes
-# ECO_OUTPUT     databases to write (default 5_4_eco.odb); the top's ECO
-#                also writes 5_route.odb, which the finish stage reads
+# ECO_OUTPUT     databases to write (default 5_4_eco.odb)
 # ECO_END_ITER   last round of the ECO's detailed route (default 64)
 # ECO_FREE_PORTS PORT=VALUE pairs of ports whose case analysis the design
 #                repair lifts (see below)

@@ -90,10 +90,15 @@ runs along the spine, pad buffers balance its taps and the six slices'
 clock pins, repeater chains reach the test clock's far registers, and the
 scan chains are stitched again along the built tree. The top's finish
 stage, like the slice's, swaps cells between threshold-voltage flavours on
-the routed wires for slew, setup and hold, which moves no wire. The timing
-ECO on the routed top (`make top-eco`, runs/rpe_top_route_7.rst) is not
-part of the chain, since its detailed route did not work on run ad (commit
-10d0faa).
+the routed wires for slew, setup and hold, which moves no wire. The top's
+timing ECO (`make top-eco`) is outside the chain: it extracts the routed
+top in a session of its own, since an extraction in the router's session
+broke every earlier ECO route, moves two register clock pins of run an's
+layout (`flow/rpe_top/eco_edits.tcl`), repairs slew, load, setup and hold
+and routes again the nets that changed. It runs at commit e831d8e's layout
+(run an) with the scripts of commit 2b0f016, and there its detailed route
+stopped in its third round with DRT-1231, a scan pin left without an
+access point (runs/rpe_top_route_16.rst).
 
 The RTL freeze of commit 745ce4e covers the top's die of 760 x 373.7 um
 and core of (0.216, 0.27) to (759.78, 373.43) um, and the slice's die of
@@ -200,7 +205,7 @@ Other targets:
 | `make check-floorplan` | the floorplan and scan check of the placed levels |
 | `make finish`, `make top-finish` | a level through routing to GDS; the finish of each level swaps cells between threshold-voltage flavours for slew, setup and hold before its final report (`flow/rpe_slice/final.tcl`, `flow/rpe_top/final.tcl`) |
 | `make top-route-resume` | the top's detailed route, on from the router's newest snapshot after a stop (`DETAILED_ROUTE_END_ITERATION=0` takes the snapshot as it is) |
-| `make top-eco` | the timing ECO on the routed top: extraction, repair against the functional mode, legalization of the changed cells and a detailed route of their nets (`TOP_ECO_END_ITER` rounds), written as `5_4_eco.odb`; not part of `make signoff` or CI, since its detailed route did not work on run ad, where it last ran at commit 10d0faa (`runs/rpe_top_route_7.rst`); `make eco` runs it on a level's own settings |
+| `make top-eco` | outside the chain and CI: the timing ECO on the routed top, extraction in a session of its own (`flow/scripts/eco_extract.tcl`), then `flow/scripts/eco.tcl`: the clock-pin moves of `flow/rpe_top/eco_edits.tcl` (registers of run an's layout, commit e831d8e), slew, load, setup and hold repair against the functional mode, legalization of the changed cells and a detailed route of their nets and of the nets that the route stage's violation report names (`TOP_ECO_END_ITER` rounds), written as `5_4_eco.odb`; it stopped with DRT-1231 on run an (`runs/rpe_top_route_16.rst`); `make eco` runs it on a level's own settings |
 | `make ... DRY=1` | which stages of a target would run again, with nothing changed |
 | `make -j4 signoff` | both levels rebuilt to GDS, `signoff run` on both, and the project's own checks, each step a target, so that the slice's sign-off and the checks that need only the top's synthesis or floorplan run beside the top's route, which ends after `SIGNOFF_ROUTE_ROUNDS` (24) rounds, and the top's sign-off waits for the slice's; a summary in `build/signoff/summary.txt` (on a build folder that matches the checkout, the rebuild steps only check their stamps: empty `build/` to rebuild) |
 | `make scan-shift BLOCK=...` | scan shift simulation through every chain |
