@@ -2286,73 +2286,129 @@ module rpe_top_tb;
   // Traffic that meets the start of MBIST
   // ==========================================================================
 
-  // PDUs to one open k = 1 slot reach the slice while its MBIST request
+  // PDUs to an open k = 1 slot reach the slice while its MBIST request
   // crosses into clk (interface sections 6.2 and 11.2). The sender holds its
-  // credits as usual, so beats wait behind in_ready. Each PDU must get one
-  // verdict, in order, under its own TTAG and DATAO: a pass before MBIST or a
-  // fail after it, once the slot table is clear (RACE_MBIST leaves the pass
-  // bit to the slice and checks the rest). No strip completes, so no parity
-  // word is due. With burst = 1 eight PDUs of 40 data bytes are queued in
-  // cycle lead after the request's update. Otherwise twelve PDUs of 16 to 320
-  // bytes are queued lead cycles after the request's data scan starts, so
-  // that the update meets a stream at a point that lead moves.
-  task automatic mbist_traffic_case(int s, int lead, bit burst);
+  // credits as usual, so beats wait behind in_ready. Each such PDU must get
+  // one verdict, in order, under its own TTAG and DATAO: a pass before MBIST
+  // or a fail after it, once the slot table is clear (RACE_MBIST leaves the
+  // pass bit to the slice and checks the rest). tap_update_event comes one
+  // tck period, about 21 cycles, before the update edge.
+  //
+  // MBIST_BURST: eight PDUs of 40 data bytes queued lead cycles after the
+  //   event of the request's data scan, so that lead moves the update
+  //   through the burst.
+  // MBIST_STREAM: twenty-four PDUs of 16 data bytes queued lead cycles
+  //   after the data scan starts. Each takes four sub-beats and the slice
+  //   spends longer on a PDU than that, so when the update meets the stream
+  //   the slice still holds whole PDUs that it has taken and not answered.
+  // MBIST_DRAIN: a full strip in a second slot, whose drain waits while
+  //   egr_tready is low, from before the request until lead cycles after
+  //   its event. MBIST must wait for the drain, so every parity word of the
+  //   strip leaves, and the eight PDUs queued after the request are answered
+  //   after the clear.
+  localparam int MBIST_BURST  = 0;
+  localparam int MBIST_STREAM = 1;
+  localparam int MBIST_DRAIN  = 2;
+
+  task automatic mbist_traffic_case(int s, int lead, int kind);
     int          slices[$];
     int          slot;
-    int          count;
+    int          strip_slot;
+    int          rate;
+    int          waited;
+    logic [15:0] ttag;
     pdu_record   record;
     logic [59:0] failed;
     logic [127:0] unused;
 
     slices = '{s};
     open_slots(slices, 1);
+    strip_slot = -1;
+    if (kind == MBIST_DRAIN) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_use[s][i] == BENCH_OPEN) begin
+          strip_slot = i;
+        end
+      end
+      open_slots(slices, 1);
+    end
     slot = -1;
     for (int i = 0; i < SLOTS; i++) begin
-      if (slot_use[s][i] == BENCH_OPEN) begin
+      if (slot_use[s][i] == BENCH_OPEN && i != strip_slot) begin
         slot = i;
       end
     end
-    count = burst ? 8 : 12;
+    ttag = slot_tag[s][slot];
     tap_instruction(IR_MBIST_CTRL);
-    fork
-      tap_data(6, 128'(6'(1 << s)), unused);
-      begin
-        if (burst) begin
+    if (kind == MBIST_BURST) begin
+      fork
+        tap_data(6, 128'(6'(1 << s)), unused);
+        begin
           @(tap_update_event);
+          #(real'(lead) * period_ns + 0.11);
+          for (int i = 0; i < 8; i++) begin
+            record = queue_pdu(s, make_pdu(ttag, 256 * i, 40, 1'b0), RACE_MBIST);
+          end
         end
-        #(real'(lead) * period_ns + 0.11);
-        for (int i = 0; i < count; i++) begin
-          record = queue_pdu(s, make_pdu(slot_tag[s][slot], burst ? 256 * i : 320 * i,
-                                         burst ? 40 : random_range(16, 320), !burst), RACE_MBIST);
+      join
+    end else if (kind == MBIST_STREAM) begin
+      fork
+        tap_data(6, 128'(6'(1 << s)), unused);
+        begin
+          #(real'(lead) * period_ns + 0.11);
+          for (int i = 0; i < 24; i++) begin
+            record = queue_pdu(s, make_pdu(ttag, 160 * i, 16, 1'b0), RACE_MBIST);
+          end
         end
+      join
+    end else begin
+      rate = ready_percent;
+      ready_percent = 0;
+      queue_stripe(s, strip_slot, 1'b0);
+      waited = 0;
+      while (outstanding[s].size() != 0 && waited < 20000) begin
+        wait_cycles(1);
+        waited++;
       end
-    join
+      fork
+        tap_data(6, 128'(6'(1 << s)), unused);
+        begin
+          @(tap_update_event);
+          wait_cycles(lead);
+          ready_percent = rate;
+        end
+      join
+      for (int i = 0; i < 8; i++) begin
+        record = queue_pdu(s, make_pdu(ttag, 256 * i, 40, 1'b0), RACE_MBIST);
+      end
+    end
     tap_mbist_wait(6'(1 << s), 12, failed);
     if (failed !== '0) begin
       fail($sformatf("MBIST fail bits %h with traffic at lead %0d", failed, lead));
     end
     tap_mbist_request(6'h00);
     tap_mbist_wait(6'h00, 4, failed);
+    wait_quiet();
     model[s].clear();
     for (int i = 0; i < SLOTS; i++) begin
       slot_use[s][i] = BENCH_FREE;
     end
-    wait_quiet();
   endtask
 
-  // Eight bursts, one in each cycle from the update on, and six streams,
-  // on one slice of the powered-up top
+  // Each case on one slice of the powered-up top
   task automatic mbist_traffic_cases();
     int s;
 
     s = random_range(0, SLICES - 1);
     $display("NOTE MBIST with traffic on slice %0d", s);
     for (int lead = 0; lead < 8; lead++) begin
-      mbist_traffic_case(s, lead, 1'b1);
+      mbist_traffic_case(s, lead, MBIST_BURST);
     end
     for (int trial = 0; trial < 6; trial++) begin
-      mbist_traffic_case(s, random_range(120, 200), 1'b0);
+      mbist_traffic_case(s, random_range(150, 200), MBIST_STREAM);
     end
+    mbist_traffic_case(s, 40, MBIST_DRAIN);
+    mbist_traffic_case(s, 400, MBIST_DRAIN);
   endtask
 
   // The cases alone; test=mbist runs them too.
