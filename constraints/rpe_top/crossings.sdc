@@ -5,12 +5,14 @@
 
 # MBIST requests, tck to clk
 # Each request is a level that enters rpe_sync in its slice's narrow, which
-# raises the slice's mbist_start on clk. It is bounded to one core period so
-# that it reaches the synchronizer within a cycle, and has no hold relation
-# between the clocks.
-set mbist_synchronizers [get_cells u_narrow*/u_mbist_sync/meta*]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks tck] -to $mbist_synchronizers
-set_false_path -hold -from [get_clocks tck] -to $mbist_synchronizers
+# raises the slice's mbist_start on clk. These six are the only paths from
+# tck to clk. They are bounded to one core period so that each reaches its
+# synchronizer within a cycle, and have no hold relation between the clocks.
+# The bound names the two clocks rather than the synchronizer cells: the
+# flow rebuilds those cells as scan flops after the floorplan, which drops
+# them from a cell list, and the bound then held every path from tck.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # MBIST status and drop counters, clk to tck
 # Done, fail and the two drop counters are levels into rpe_sync in the TAP,
