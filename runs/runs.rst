@@ -152,4 +152,9 @@ rpe_top_route_15 an    rpe_top    det. route  --       --        --        --   
 rpe_top_route_15 an    rpe_top    final       -105.4   -1521     -17.3     --           --       --          --
 rpe_top_route_15 an    rpe_top    sign-off    -84.2    -840      -12.9     --           0        --          --
 rpe_top_route_16 ao    rpe_top    ECO route   --       --        --        --           stopped  --          --
+rpe_top_route_17 ap    rpe_slice  final       +26.9    0         +0.1      --           0        --          --
+rpe_top_route_17 ap    rpe_slice  sign-off    +26.9    0         +0.08     --           0        --          --
+rpe_top_route_17 ap1   rpe_top    global rt   --       --        --        327          --       --          --
+rpe_top_route_17 ap    rpe_top    clock tree  -82.0    -1312     -23.4     --           --       --          --
+rpe_top_route_17 ap    rpe_top    global rt   -67.3    -1169     -39.0     323          --       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

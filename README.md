@@ -44,6 +44,12 @@ test failed, and each change has a check that fails without it:
   whole at the ingress register, and the four release credits per slice
   follow the release's configuration credit (IF 3.1, 7.2 and 7.3, top
   bench `test=power`).
+- A slice's MBIST starts only at a PDU boundary. Its narrow in the top
+  sends no new PDU while the slice's MBIST_CTRL bit is set, and raises
+  `mbist_start` once no PDU is open and the slice is idle, so a PDU that
+  meets the start of MBIST is answered before it, or after the clear with a
+  fail; before, the slice's reset cut it and read its tail as a PDU (IF
+  11.2, top bench `test=mbist`). The slice's RTL did not change.
 
 Sign-off's shift mode holds `scan_mode` and leaves `scan_en` free, so that
 the registers behind the clock gates are timed in shift (SPEC 4.3). Both
@@ -53,32 +59,42 @@ drain running at k = 2, over its steady part: the slice bench's
 (`[power]` in `signoff/rpe_slice.toml` and `signoff/rpe_top.toml`).
 
 The slice was laid out from this RTL in run an (runs/rpe_top_route_15.rst,
-picture above). Its whole `signoff run` ends `SIGNOFF PASS` (28 checks,
-recorded in `runs/signoff.csv`): setup +26.9 ps and hold +0.08 ps in every
-mode and corner, shift included, IR 0.39% on VDD against 0.4% at 88.4 mW
-on the k = 2 workload (estimate), and equivalence, the RTL comparison, gate
-simulation, electrical, DRC, LVS and routing all pass. Its hold margin at
-FF is thin: flat timing of both levels has read hold inside a block some
-picoseconds worse than the block alone. Outside the sign-off command, its
-utilization in the project's target check is 59.7% against 45% to 55%,
-which stands in `signoff/pending`; its clock skew of 80.0 ps passes.
+picture above), and again, with the same result, in run ap
+(runs/rpe_top_route_17.rst). Its whole `signoff run` ends `SIGNOFF PASS`
+(29 checks in run ap, every figure equal to `runs/signoff.csv`): setup
++26.9 ps and hold +0.08 ps in every mode and corner, shift included, IR
+0.39% on VDD against 0.4% at 88.4 mW on the k = 2 workload (estimate), and
+equivalence, the RTL comparison, gate simulation, electrical, DRC, LVS and
+routing all pass. Its hold margin at FF is thin: flat timing of both levels
+has read hold inside a block some picoseconds worse than the block alone.
+Outside the sign-off command, its utilization in the project's target
+check is 59.7% against 45% to 55%, which stands in `signoff/pending`; its
+clock skew of 80.0 ps passes.
 
-The top was laid out from this RTL in run an (runs/rpe_top_route_15.rst,
-picture `runs/rpe_top_final.png`), from the slice's final views, with
-timing, slew and load repaired on the global route's parasitics. Its whole
-`signoff run` ends SIGNOFF FAIL (22 passed; failed: drc, on its stale
-pending row alone, since removed; open: size, routing, ir, slack, clocks,
-electrical, record). DRC, LVS, crossings, equivalence, the RTL comparison,
-gate simulation and power pass. The detailed route left 14 violations,
-top nets touching a slice's obstruction at its west or east edge; the
-route mend that would route them again (`make top-mend`) failed and is
-outside the chain. Setup misses by 84.2 ps at SS on the input port
-`egr_tready` to the egress output's clock gate, hold by 12.9 ps at FF,
-85 pins miss the slew limit, the port skew is 48.1 ps against 47.05 ps,
-and IR drop reads 2.388% on VDD and 2.259% on VSS against 2.0%
-(estimates). The cell count (64,581 against 48,000) and the record are
-open as well. Each miss stands in `signoff/pending` with its figure, and
-the top is not signed off.
+The top is not signed off. The last top that was laid out to the end,
+finished and signed off is run an's (runs/rpe_top_route_15.rst, picture
+`runs/rpe_top_final.png`), from the RTL of commit e831d8e, before the
+MBIST start mend; the top's rows of `signoff/pending` give its misses.
+Its whole `signoff run` ended SIGNOFF FAIL (22 passed; open: size,
+routing, ir, slack, clocks, electrical, record). DRC, LVS, crossings,
+equivalence, the RTL comparison, gate simulation and power passed. The
+detailed route left 14 violations, top nets touching a slice's
+obstruction at its west or east edge. Setup missed by 84.2 ps at SS on the
+input port `egr_tready` to the egress output's clock gate, hold by 12.9 ps
+at FF, 85 pins missed the slew limit, the port skew was 48.1 ps against
+47.05 ps, and IR drop read 2.388% on VDD and 2.259% on VSS against 2.0%
+(estimates). The cell count (64,581 against 48,000) and the record were
+open as well.
+
+The present RTL, with the MBIST start mend, changes only the top. Run ap
+(runs/rpe_top_route_17.rst) laid it out from synthesis as far as global
+route: 67,417 instances at the floorplan, setup -82.0 ps and hold -23.4 ps
+after the clock tree, 323 global-route overflows (run an: 306), and after
+the repair at global route setup -67.3 ps at the egress output's clock
+gate and hold -39.0 ps at the output stage's select source (estimates).
+Its detailed route was started and stopped with the session. No top of the
+present RTL has been routed, finished or signed off, so the top's last
+finished layout is run an's, of commit e831d8e.
 
 The top's floorplan has channels wider than the plan's 12 um (a 40 um
 spine and 18 um gaps, die 760 x 373.7 um), since no placement at 12 um was
@@ -138,10 +154,10 @@ and are estimates.
 | top cells at synthesis | 32,000 planned | 67,227 (open) | run al |
 | top early IR, grid alone | 2.0% | 1.58% VDD, 1.74% VDD_EC, 1.93% VSS (estimate) | `make ir-early`, run al |
 | top placed WNS, SS, OCV | -47 ps or better | -32.2 ps (TNS -37.5 ps) on ideal clocks | `runs/rpe_top_route_5.rst`, trial C |
-| top global route | no overflow | 185 overflows (open) | run al |
-| top detailed route | no violation | 8 violations after 24 rounds, at the slices' edges (open) | run am, `runs/rpe_top_route_14.rst` |
-| top setup and hold, every mode and corner | 0 ps or better | setup -210.4 ps at SS (79 endpoints), hold -35.6 ps at FF, -12.2 ps at TT, -0.6 ps at SS (open); shift setup passes | run am (sign-off) |
-| top IR drop, sign-off, k = 2 workload | 2.0% | 2.349% VDD, 2.258% VSS at 613.0 mW, VDD_EC passes (open; estimate, typical SRAM power) | run am (sign-off of power and ir alone) |
+| top global route | no overflow | 306 overflows (open) | run an, `runs/rpe_top_route_15.rst` |
+| top detailed route | no violation | 14 violations after 24 rounds, at the slices' edges (open) | run an, `runs/rpe_top_route_15.rst` |
+| top setup and hold, every mode and corner | 0 ps or better | setup -84.2 ps at SS (27 endpoints, TNS -0.84 ns), hold -12.9 ps at FF, -4.5 ps at SS, -2.5 ps at TT (open) | run an (sign-off) |
+| top IR drop, sign-off, k = 2 workload | 2.0% | 2.388% VDD, 2.259% VSS, VDD_EC passes (open; estimate, typical SRAM power) | run an (sign-off) |
 | top clock tree | balanced trunk from the south pin | slice pins within 67.9 ps, top flip-flops 978.8 to 1,105.7 ps after the pin, skew 126.9 ps (open against 470.5 ps and 94.1 ps) | run am, `make check-targets` |
 | flat timing across the hierarchy | 0 ps or better | setup -210.4 ps at SS, hold -35.6 ps at FF (open) | run am, `make flat-sta` |
 | four-state acceptance and control runs | pass | rtl acceptance and control, gates control and the bad case pass; the gates acceptance run fails on unknowns that the synthesized slice's fill-address incrementer keeps after power-up (open, `signoff/pending` fourstate/gates) | `make fourstate`, run al |
@@ -153,7 +169,8 @@ Open, each in `signoff/pending` with its figure: the slice's utilization
 in the project's target check, and at the top the channel
 width, the cell count, the insertion delay and skew, a complete detailed
 route, setup, hold and slew, IR drop, and the four-state gates acceptance
-run. The top is laid out from the present RTL and not signed off.
+run, and the clock slew and port skew of run an's top. The top is not
+signed off, and the present RTL's top is not laid out to the end.
 
 `runs/signoff.csv` holds the slice's main figures as written by `signoff
 run --record` in run an.
@@ -166,13 +183,28 @@ bars allow and no test catches:
 - slice, `rtl/rpe_parity.sv`: `upd_cancelled` stuck at 0 in `upd_live`.
   Stage 1 still drops the update by its own bit, so only the arbiter's
   timing and `idle` change, by a cycle after a cancel.
-- slice and top, `rtl/rpe_mbist.sv`: `!request` stuck at 1 in the clear
-  condition, and `port_ce` on the request's fall.
+- `rtl/rpe_mbist.sv`: `!request` stuck at 1 in the clear condition (the
+  slice's check in run ap), and `port_ce` on the request's fall (the top's
+  check on the present RTL).
 - top, `rtl/rpe_parity.sv`: `write_meets_refused` inverted, and the first
   write's known map bit stuck at 0 in `upd_read`. Both change only when an
   update takes a bank, which costs rate, never data, and no run at 16
   lanes is bound by it.
 - top, `rtl/rpe_clock_gate.sv`: a clock gate's test enable stuck at 1.
+
+Outside the mutant check, three hand-made changes to the narrows' MBIST
+start gate (`rtl/rpe_narrow.sv`) were run on the top bench's `test=mbist`
+and `test=mbist_traffic` (runs/rpe_top_route_17.rst). Without the `idle`
+term the bench fails. Two pass, and stand as weaknesses of the bench:
+
+- without the seven-cycle hold after the request falls. It matters only
+  when the slice turns idle in the last cycles of a request, so that MBIST
+  starts for a cycle or two; no case of the bench places the request's fall
+  there.
+- without the four-cycle wait after the last sub-beat. A PDU has at least
+  three sub-beats, and the slice's `idle` reaches the narrow three cycles
+  after the first one is sent, so for legal input the wait is a margin and
+  no test can show it.
 
 ## Tools
 
