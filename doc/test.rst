@@ -445,3 +445,49 @@ Run                   Expected outcome
                       31 x 512 cycles apart, so a single lost cycle fails.
 ``rate_exact_k10``    k = 10: as for k = 2.
 ====================  =======================================================
+
+10. POWER writes and resets in the top bench
+============================================
+
+Two cases of the top bench hold rules of the POWER register and of the
+configuration credits that the cases of section 8 do not reach. Each is
+part of an existing run and reports an error line when it fails.
+
+===============  ==========================================================
+Run              Case and expected outcome
+===============  ==========================================================
+top ``power``    A slot is opened in every slice, then one beat writes
+                 POWER = 0x2 with the clamp released, then one beat POWER =
+                 0x0, then one beat POWER = 0x1 and 0x0. SLICE_RESET is
+                 never set (interface datasheet, section 7.2, steps 2 and
+                 3), so after each beat every slice takes a k = 1 stripe
+                 into the slot opened before it, and every PDU passes.
+top              ``rst_n`` falls 0 to 23 cycles after a beat of eight
+``reset_sweep``  commands to unused top addresses goes out, so that it
+                 meets each command and each cycle before the beat's
+                 configuration credit. After each reset the top returns its
+                 two configuration credits and no more (section 3.1), and
+                 the power-up beat queued at the reset's end completes.
+===============  ==========================================================
+
+``make -C tests/unit/top bench-cases`` shows that each case catches one
+fault of ``rtl/rpe_cfg.sv``. It patches a copy of the RTL with a case of
+``tests/cases/``, builds the top bench on it with the sign-off's Verilator
+options, and requires BENCH FAIL from one run:
+
+===============================  ==========================================
+Case                             Run that must fail
+===============================  ==========================================
+``cfg_reset_unrequested.patch``  ``test=power`` seed 2: any POWER write
+                                 sets SLICE_RESET while it is clear, so
+                                 POWER = 0x2 holds the slices in reset with
+                                 the clamp released and their stripes never
+                                 finish.
+``cfg_phase_unreset.patch``      ``test=reset_sweep`` seed 9: ``rst_n``
+                                 leaves the command sequencer's phase as it
+                                 was, so after a reset that meets a beat's
+                                 last cycles the sequencer releases an
+                                 empty buffer, reads the other one from
+                                 then on, and the power-up beat's credit
+                                 never returns.
+===============================  ==========================================

@@ -1703,6 +1703,9 @@ module rpe_top_tb;
     power_cycle_credits(32'h3, 1'b0);
     power_cycle_credits(32'h1, 1'b1);
     power_cycle_credits(32'h3, 1'b1);
+    power_keep_case(32'h2, -1);
+    power_keep_case(32'h0, -1);
+    power_keep_case(32'h1, 0);
 
     // A power-down whose clamp waits for a blocked drain
     slices = '{2, 4};
@@ -1922,6 +1925,37 @@ module rpe_top_tb;
 
     for (int d = 0; d < SLICES; d++) begin
       record = queue_pdu(d, make_pdu(new_ttag(), 0, 28, 1'b0));
+    end
+    wait_quiet();
+  endtask
+
+  // POWER writes that leave SLICE_RESET clear keep each slice's state
+  // (interface datasheet, section 7.2): with the clamp released, SLICE_RESET
+  // = 1 is ignored, and a clamp applied and released without it resets
+  // nothing. A slot opened in every slice before the write still takes its
+  // k = 1 stripe after it, and the stripe must pass.
+  task automatic power_keep_case(logic [31:0] first, int second);
+    int          slices[$];
+    logic [63:0] commands[$];
+    int          id;
+
+    slices = '{0, 1, 2, 3, 4, 5};
+    open_slots(slices, 1);
+    commands = '{command(TARGET_TOP, 8'h00, first)};
+    if (second >= 0) begin
+      commands.push_back(command(TARGET_TOP, 8'h00, 32'(second)));
+      step($sformatf("POWER = 0x%0h then 0x%0h in one beat, slots open", first, second));
+    end else begin
+      step($sformatf("POWER = 0x%0h with the clamp released, slots open", first));
+    end
+    id = queue_config(commands);
+    wait_config(id);
+    foreach (slices[i]) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_use[slices[i]][slot] == BENCH_OPEN) begin
+          queue_stripe(slices[i], slot, 1'b1);
+        end
+      end
     end
     wait_quiet();
   endtask
@@ -2570,7 +2604,8 @@ module rpe_top_tb;
   endtask
 
   // ==========================================================================
-  // Resets in each cycle of an MBIST request crossing
+  // Resets in each cycle of an MBIST request crossing and of a configuration
+  // beat
   // ==========================================================================
 
   task automatic sweep_check_slice(int s);
@@ -2600,6 +2635,8 @@ module rpe_top_tb;
     logic [59:0] failed;
     int          s;
     int          slices[$];
+    logic [63:0] commands[$];
+    int          id;
 
     watchdog_cycles = 150000;
     credit_response = 1;
@@ -2656,6 +2693,32 @@ module rpe_top_tb;
       tap_mbist_wait(6'h00, 4, failed);
       model[s].clear();
       sweep_check_slice(s);
+    end
+
+    // rst_n starts 0 to 23 cycles after a beat of eight commands to unused
+    // top addresses goes out, so that it meets each of the beat's commands
+    // and each cycle before its configuration credit. After each reset the
+    // top returns exactly its two configuration credits (interface
+    // datasheet, section 3.1) and the power-up beat completes.
+    for (int offset = 0; offset < 24; offset++) begin
+      commands.delete();
+      for (int c = 0; c < 8; c++) begin
+        commands.push_back(command(TARGET_TOP, 8'(1 + c), random_word()));
+      end
+      id = queue_config(commands);
+      while (config_beats[id].sent_cycle == 0) begin
+        @(negedge clk);
+      end
+      wait_cycles(offset);
+      #(period_ns * 0.13);
+      rst_n = 1'b0;
+      repeat (8) begin
+        @(posedge clk);
+      end
+      #(period_ns * 0.41);
+      rst_n = 1'b1;
+      power_up_pending = queue_power_up(1'b0);
+      finish_power_up(power_up_pending);
     end
 
     slices = '{0, 1, 2, 3, 4, 5};

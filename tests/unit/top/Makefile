@@ -58,3 +58,36 @@ verdict-case: $(ROOT)/tests/cases/verdict_buffer_unguarded.patch
 	! $(BUILD)/verdict_case/obj/rpe_verdict_buffer_tb +verilator+seed+$(or $(SEED),1) +verilator+rand+reset+2 \
 	  > $(BUILD)/verdict_case/run.log 2>&1
 	grep -q 'Assertion failed in rpe_verdict_buffer_tb.dut.no_overflow' $(BUILD)/verdict_case/run.log
+
+# ----------------------------------------------------------------------------
+# Faults in rpe_cfg that only the top bench shows
+# ----------------------------------------------------------------------------
+# Each case patches a copy of the RTL with one fault of tests/cases, builds
+# the sign-off's top bench on it with the sign-off's Verilator options, and
+# runs the one bench run that must catch it: the run must end BENCH FAIL.
+#   cfg_reset_unrequested: any POWER write sets SLICE_RESET while it is clear;
+#     test=power's POWER = 0x2 with the clamp released must stay ignored.
+#   cfg_phase_unreset: rst_n leaves the command sequencer's phase as it was;
+#     test=reset_sweep's resets during a configuration beat must each return
+#     two configuration credits and let the power-up beat complete.
+BENCH_FILES := sim/fakeram_256x128.sv tb/rpe_model_pkg.sv
+BENCH_CASES := cfg_reset_unrequested cfg_phase_unreset
+BENCH_RUN_cfg_reset_unrequested := +test=power +seed=2
+BENCH_RUN_cfg_phase_unreset     := +test=reset_sweep +seed=9
+
+.PHONY: bench-cases $(addprefix bench-case-,$(BENCH_CASES))
+bench-cases: $(addprefix bench-case-,$(BENCH_CASES))
+
+$(addprefix bench-case-,$(BENCH_CASES)): bench-case-%: $(ROOT)/tests/cases/%.patch
+	rm -rf $(BUILD)/bench_case_$*
+	mkdir -p $(BUILD)/bench_case_$*
+	cp -r $(ROOT)/rtl $(BUILD)/bench_case_$*/rtl
+	patch -s -d $(BUILD)/bench_case_$* -p1 < $<
+	verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps -Wno-fatal --top-module rpe_top_tb \
+	  -Mdir $(BUILD)/bench_case_$*/obj -o rpe_top_tb $(CELLS) $(addprefix $(ROOT)/,$(BENCH_FILES)) \
+	  $(patsubst $(ROOT)/rtl/%,$(BUILD)/bench_case_$*/rtl/%,$(TOP_RTL)) $(ROOT)/tb/rpe_top_tb.sv \
+	  > $(BUILD)/bench_case_$*/build.log
+	cd $(ROOT) && $(BUILD)/bench_case_$*/obj/rpe_top_tb $(BENCH_RUN_$*) +period_ns=0.941 \
+	  > $(BUILD)/bench_case_$*/run.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(BUILD)/bench_case_$*/run.log
+	@echo "bad case caught: $* fails $(BENCH_RUN_$*)"

@@ -245,4 +245,5 @@ Other targets:
 | `make check-targets BLOCK=...`, `make flat-sta` | targets that sign-off does not measure, and flat timing across the hierarchy |
 | `make ir-early BLOCK=...`, `make upf-check` | early IR on the grid alone, and the UPF against the netlist |
 | `make -C tests/unit all` | the designers' unit tests |
+| `make -C tests/unit/top bench-cases` | the top bench on two faults of `rtl/rpe_cfg.sv` (`tests/cases/cfg_*.patch`), each of which one bench run must end with BENCH FAIL (`doc/test.rst`, section 10) |
 | `tests/sram/run.sh` | the SRAM model test (overwrite, unknown read) |
