@@ -157,4 +157,9 @@ rpe_top_route_17 ap    rpe_slice  sign-off    +26.9    0         +0.08     --   
 rpe_top_route_17 ap1   rpe_top    global rt   --       --        --        327          --       --          --
 rpe_top_route_17 ap    rpe_top    clock tree  -82.0    -1312     -23.4     --           --       --          --
 rpe_top_route_17 ap    rpe_top    global rt   -67.3    -1169     -39.0     323          --       --          --
+rpe_top_route_18 aq    rpe_slice  final       +26.9    0         +0.1      --           0        --          --
+rpe_top_route_18 aq    rpe_top    clock tree  -82.0    -1312     -23.4     --           --       --          --
+rpe_top_route_18 aq    rpe_top    global rt   -67.3    -1169     -39.0     323          --       --          --
+rpe_top_route_18 aq    rpe_top    det. route  --       --        --        --           21       --          --
+rpe_top_route_18 aq    rpe_top    final       -101.3   -1982     -24.0     --           --       --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

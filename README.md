@@ -86,15 +86,16 @@ at FF, 85 pins missed the slew limit, the port skew was 48.1 ps against
 (estimates). The cell count (64,581 against 48,000) and the record were
 open as well.
 
-The present RTL, with the MBIST start mend, changes only the top. Run ap
-(runs/rpe_top_route_17.rst) laid it out from synthesis as far as global
-route: 67,417 instances at the floorplan, setup -82.0 ps and hold -23.4 ps
-after the clock tree, 323 global-route overflows (run an: 306), and after
-the repair at global route setup -67.3 ps at the egress output's clock
-gate and hold -39.0 ps at the output stage's select source (estimates).
-Its detailed route was started and stopped with the session. No top of the
-present RTL has been routed, finished or signed off, so the top's last
-finished layout is run an's, of commit e831d8e.
+The present RTL, with the MBIST start mend, changes only the top. Run aq
+(runs/rpe_top_route_18.rst) laid it out to GDS from an empty build
+folder, with figures equal to run ap's up to global route (67,417
+instances, 323 overflows, setup -67.3 ps and hold -39.0 ps after the
+repair at global route, estimates). Its detailed route ends after 24
+rounds with 21 violations at slice 4's edges, and one of those nets,
+`net5542`, runs on M6 inside the slice's west edge over its VDD_EC and VSS
+pins, so sign-off's `lvs` reads one short that joins VDD_EC, VSS and
+`net5542`, as `make signoff` read on commit 8ebdab2. Only `lvs` of its sign-off was run. The top's
+last whole sign-off is run an's, of commit e831d8e.
 
 The top's floorplan has channels wider than the plan's 12 um (a 40 um
 spine and 18 um gaps, die 760 x 373.7 um), since no placement at 12 um was
@@ -155,7 +156,8 @@ and are estimates.
 | top early IR, grid alone | 2.0% | 1.58% VDD, 1.74% VDD_EC, 1.93% VSS (estimate) | `make ir-early`, run al |
 | top placed WNS, SS, OCV | -47 ps or better | -32.2 ps (TNS -37.5 ps) on ideal clocks | `runs/rpe_top_route_5.rst`, trial C |
 | top global route | no overflow | 306 overflows (open) | run an, `runs/rpe_top_route_15.rst` |
-| top detailed route | no violation | 14 violations after 24 rounds, at the slices' edges (open) | run an, `runs/rpe_top_route_15.rst` |
+| top detailed route | no violation | 21 violations after 24 rounds, at slice 4's edges (open) | run aq, `runs/rpe_top_route_18.rst` |
+| top LVS | clean | 1 short: VDD_EC, VSS and `net5542` (open) | run aq, `signoff run --only lvs` |
 | top setup and hold, every mode and corner | 0 ps or better | setup -84.2 ps at SS (27 endpoints, TNS -0.84 ns), hold -12.9 ps at FF, -4.5 ps at SS, -2.5 ps at TT (open) | run an (sign-off) |
 | top IR drop, sign-off, k = 2 workload | 2.0% | 2.388% VDD, 2.259% VSS, VDD_EC passes (open; estimate, typical SRAM power) | run an (sign-off) |
 | top clock tree | balanced trunk from the south pin | slice pins within 67.9 ps, top flip-flops 978.8 to 1,105.7 ps after the pin, skew 126.9 ps (open against 470.5 ps and 94.1 ps) | run am, `make check-targets` |
@@ -168,9 +170,9 @@ and are estimates.
 Open, each in `signoff/pending` with its figure: the slice's utilization
 in the project's target check, and at the top the channel
 width, the cell count, the insertion delay and skew, a complete detailed
-route, setup, hold and slew, IR drop, and the four-state gates acceptance
-run, and the clock slew and port skew of run an's top. The top is not
-signed off, and the present RTL's top is not laid out to the end.
+route and, from it, an LVS short of the present RTL's top, setup, hold
+and slew, IR drop, and the four-state gates acceptance run, and the clock
+slew and port skew of run an's top. The top is not signed off.
 
 `runs/signoff.csv` holds the slice's main figures as written by `signoff
 run --record` in run an.
