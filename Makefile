@@ -316,8 +316,25 @@ top-cts: top-place
 	$(STAGE) $(TOP_WORK) cts --files $(call stage_files_cts,rpe_top) flow/rpe_top/wire_rc.tcl flow/rpe_top/clock_setup.tcl flow/rpe_top/clock_trunk.tcl \
 	  flow/scripts/scan_order.tcl flow/scripts/input_sources.tcl -- $(TOP_ORFS) do-cts
 
+# The global route may leave overflow, and where it steps through a slice's
+# edge the detailed router shorts the top net against the slice. The stage
+# ends with flow/scripts/guide_mend.py, which takes every guide cell off the
+# slices' blocked layers, joins each guide again around them, and stops the
+# stage when a cell stays (reports/guide_mend.rpt).
 top-global-route: top-cts
-	$(STAGE) $(TOP_WORK) global_route --files flow/rpe_top/route.tcl flow/rpe_top/route_layers.tcl flow/rpe_top/route_done.tcl -- $(TOP_ORFS) do-5_1_grt
+	$(STAGE) $(TOP_WORK) global_route --files flow/rpe_top/route.tcl flow/rpe_top/route_layers.tcl flow/rpe_top/route_done.tcl \
+	  flow/scripts/guide_mend.py -- $(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-global-route-run
+
+.PHONY: top-global-route-run top-guide-check
+top-global-route-run:
+	$(TOP_ORFS) do-5_1_grt
+	$(TOP_GUIDE_MEND) --report $(TOP_WORK)/reports/guide_mend.rpt $(TOP_WORK)/results/5_1_grt.odb
+
+# The mend's check alone, on the stage's database as it stands.
+top-guide-check:
+	$(TOP_GUIDE_MEND) --check $(TOP_WORK)/results/5_1_grt.odb
+
+TOP_GUIDE_MEND = PYTHONHASHSEED=0 openroad -python -no_init flow/scripts/guide_mend.py
 
 top-route: top-global-route
 	$(STAGE) $(TOP_WORK) route --files flow/rpe_top/route_start.tcl flow/rpe_top/route_more.tcl -- $(TOP_ORFS) $(DO_ROUTE)
