@@ -234,7 +234,7 @@ ci-early: ci-place
 views-typical:
 	$(call write_view,typical,'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
 
-ci-floorplan: ci-place check-floorplan-case check-drc-nets-case
+ci-floorplan: ci-place check-floorplan-case check-drc-nets-case check-guide-mend-case
 	$(MAKE) check-floorplan BLOCK=rpe_slice FLOORPLAN_DESIGN=$(CI_PLACED)
 
 # ----------------------------------------------------------------------------
@@ -269,6 +269,24 @@ check-drc-nets-case:
 	! tclsh flow/scripts/drc_nets.tcl tests/cases/drc_report_no_net.rpt > $(CI_OUT)/drc_nets_bad.log 2>&1
 	grep -q 'names no net' $(CI_OUT)/drc_nets_bad.log
 	@echo "bad case caught: a violation that names no net"
+
+# The guide mend (flow/scripts/guide_mend.py) on a block of its own
+# (tests/cases/guide_mend): its check must end with status 1 on net n1,
+# whose guides run on M6 through the block's obstruction; the mend must then
+# leave no such guide, and keep n2's guides as they were.
+GUIDE_CASE = PYTHONHASHSEED=0 openroad -python -no_init
+.PHONY: check-guide-mend-case
+check-guide-mend-case:
+	mkdir -p $(CI_OUT)/guide_mend
+	$(GUIDE_CASE) tests/cases/guide_mend/make_case.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(CI_OUT)/guide_mend/case.odb > $(CI_OUT)/guide_mend/make.log 2>&1
+	$(GUIDE_CASE) flow/scripts/guide_mend.py --check $(CI_OUT)/guide_mend/case.odb > $(CI_OUT)/guide_mend/check.log 2>&1; test $$? -eq 1
+	grep -q '^  n1: M6@(20.00,8.00)' $(CI_OUT)/guide_mend/check.log
+	! $(GUIDE_CASE) tests/cases/guide_mend/verify.py $(CI_OUT)/guide_mend/case.odb > $(CI_OUT)/guide_mend/verify_bad.log 2>&1
+	@echo "bad case caught: n1's guides through the block's M6 obstruction"
+	$(GUIDE_CASE) flow/scripts/guide_mend.py $(CI_OUT)/guide_mend/case.odb > $(CI_OUT)/guide_mend/mend.log 2>&1
+	grep -q '^after: 0 nets' $(CI_OUT)/guide_mend/mend.log
+	$(GUIDE_CASE) tests/cases/guide_mend/verify.py $(CI_OUT)/guide_mend/case.odb > $(CI_OUT)/guide_mend/verify.log 2>&1
 
 # ============================================================================
 # Top level
