@@ -28,6 +28,7 @@
 # ends the script with an error.
 
 import argparse
+import bisect
 import heapq
 import sys
 from collections import defaultdict
@@ -81,24 +82,10 @@ class Grid:
         self.extra = defaultdict(int)
 
     def ix(self, x):
-        lo, hi = 0, len(self.xs) - 1
-        while lo < hi:
-            mid = (lo + hi + 1) // 2
-            if self.xs[mid] <= x:
-                lo = mid
-            else:
-                hi = mid - 1
-        return lo
+        return max(0, bisect.bisect_right(self.xs, x) - 1)
 
     def iy(self, y):
-        lo, hi = 0, len(self.ys) - 1
-        while lo < hi:
-            mid = (lo + hi + 1) // 2
-            if self.ys[mid] <= y:
-                lo = mid
-            else:
-                hi = mid - 1
-        return lo
+        return max(0, bisect.bisect_right(self.ys, y) - 1)
 
     def cell_box(self, i, j):
         return self.xs[i], self.ys[j], self.x_end[i], self.y_end[j]
