@@ -267,6 +267,14 @@ continue through that band at their normal pitch. The top's ingress bus runs
 east on M6 over the north row's band, and the egress chain over the south
 row's band, with a register stage at each column. M7 carries the top's
 signals across the spine and the power drops. M8 and M9 carry power only.
+Inside a slice's outline a top net uses only M7, the band's M6 tracks and
+the slice's own pins that it connects to: the top's global-route stage ends
+with a mend that takes every guide cell of a top net off the slices' blocked
+layers and joins the guides again around them, and stops when one stays
+(``flow/scripts/guide_mend.py``). Without it, the global route stepped out
+of the column gaps into the slices' edges where the gaps ran out of upright
+room, and the detailed route left those nets shorted against the slices
+(``runs/rpe_top_route_18.rst``, ``runs/rpe_top_route_19.rst``).
 
 6.4 Clock
 ---------

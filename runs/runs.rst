@@ -162,4 +162,9 @@ rpe_top_route_18 aq    rpe_top    clock tree  -82.0    -1312     -23.4     --   
 rpe_top_route_18 aq    rpe_top    global rt   -67.3    -1169     -39.0     323          --       --          --
 rpe_top_route_18 aq    rpe_top    det. route  --       --        --        --           21       --          --
 rpe_top_route_18 aq    rpe_top    final       -101.3   -1982     -24.0     --           --       --          --
+rpe_top_route_19 ar    rpe_slice  sign-off    +26.9    0         +0.08     --           0        --          --
+rpe_top_route_19 ar    rpe_top    global rt   -67.3    -1169     -39.0     323          --       --          --
+rpe_top_route_19 ar    rpe_top    det. route  --       --        --        --           0        --          --
+rpe_top_route_19 ar    rpe_top    final       -101.3   -1915     -25.6     --           --       --          --
+rpe_top_route_19 ar    rpe_top    sign-off    -73.4    -935      -41.6     --           0        --          --
 =====================  =========  ==========  =======  ========  ========  ===========  =======  ==========  ======

@@ -71,31 +71,33 @@ Outside the sign-off command, its utilization in the project's target
 check is 59.7% against 45% to 55%, which stands in `signoff/pending`; its
 clock skew of 80.0 ps passes.
 
-The top is not signed off. The last top that was laid out to the end,
-finished and signed off is run an's (runs/rpe_top_route_15.rst, picture
-`runs/rpe_top_final.png`), from the RTL of commit e831d8e, before the
-MBIST start mend; the top's rows of `signoff/pending` give its misses.
-Its whole `signoff run` ended SIGNOFF FAIL (22 passed; open: size,
-routing, ir, slack, clocks, electrical, record). DRC, LVS, crossings,
-equivalence, the RTL comparison, gate simulation and power passed. The
-detailed route left 14 violations, top nets touching a slice's
-obstruction at its west or east edge. Setup missed by 84.2 ps at SS on the
-input port `egr_tready` to the egress output's clock gate, hold by 12.9 ps
-at FF, 85 pins missed the slew limit, the port skew was 48.1 ps against
-47.05 ps, and IR drop read 2.388% on VDD and 2.259% on VSS against 2.0%
-(estimates). The cell count (64,581 against 48,000) and the record were
-open as well.
-
-The present RTL, with the MBIST start mend, changes only the top. Run aq
-(runs/rpe_top_route_18.rst) laid it out to GDS from an empty build
-folder, with figures equal to run ap's up to global route (67,417
-instances, 323 overflows, setup -67.3 ps and hold -39.0 ps after the
-repair at global route, estimates). Its detailed route ends after 24
-rounds with 21 violations at slice 4's edges, and one of those nets,
-`net5542`, runs on M6 inside the slice's west edge over its VDD_EC and VSS
-pins, so sign-off's `lvs` reads one short that joins VDD_EC, VSS and
-`net5542`, as `make signoff` read on commit 8ebdab2. Only `lvs` of its sign-off was run. The top's
-last whole sign-off is run an's, of commit e831d8e.
+The top is not signed off. Its last layout is run ar's
+(runs/rpe_top_route_19.rst, picture `runs/rpe_top_final.png`), of the
+present RTL. The top's global-route stage now ends with a guide mend
+(`flow/scripts/guide_mend.py`): the global route, which may end with
+overflow, stepped out of the column gaps into the slices' edges where the
+gaps ran out of upright room, and the detailed route left those nets
+shorted against the slices (run aq, runs/rpe_top_route_18.rst: 21
+violations and an LVS short that joined VDD_EC, VSS and `net5542`). The
+mend takes every guide cell of a top net off the slices' blocked layers
+and joins the guides again around them; on run ar's global route it
+mended 229 nets. The detailed route then read no violation after its
+tenth round, and sign-off's `lvs` passes. Its whole `signoff run` ended
+SIGNOFF FAIL: open under `signoff/pending` were size, slack, clocks,
+electrical, ir and record, and `lvs` and `routing` failed only on the
+pending rows of the shorts and of the route's violations, under which
+nothing failed any more. Those rows are removed, and `--only lvs` and
+`--only routing` without them pass. DRC passes (3 of 3, on 578 of the
+die's 2,888 windows that the check draws), as do 21 other checks, among
+them crossings, equivalence, the RTL comparison, gate simulation and
+power. Setup misses by 73.4 ps at SS on the input port `egr_tready` to
+the egress output's select registers, hold by 41.6 ps at
+FF on `egr_tready` too, 49 pins miss the slew limit, one TAP synchronizer's
+clock pin reads a clock slew of 99.3 ps against 60 ps at TT, and IR drop
+reads 2.435% on VDD and 2.259% on VSS against 2.0% (estimates). The port
+skew, open in run an's top, passes. The cell count (64,794 against 48,000)
+and the record are open as well. The whole sign-off before it was run
+an's, of commit e831d8e (runs/rpe_top_route_15.rst).
 
 The top's floorplan has channels wider than the plan's 12 um (a 40 um
 spine and 18 um gaps, die 760 x 373.7 um), since no placement at 12 um was
@@ -155,11 +157,11 @@ and are estimates.
 | top cells at synthesis | 32,000 planned | 67,227 (open) | run al |
 | top early IR, grid alone | 2.0% | 1.58% VDD, 1.74% VDD_EC, 1.93% VSS (estimate) | `make ir-early`, run al |
 | top placed WNS, SS, OCV | -47 ps or better | -32.2 ps (TNS -37.5 ps) on ideal clocks | `runs/rpe_top_route_5.rst`, trial C |
-| top global route | no overflow | 306 overflows (open) | run an, `runs/rpe_top_route_15.rst` |
-| top detailed route | no violation | 21 violations after 24 rounds, at slice 4's edges (open) | run aq, `runs/rpe_top_route_18.rst` |
-| top LVS | clean | 1 short: VDD_EC, VSS and `net5542` (open) | run aq, `signoff run --only lvs` |
-| top setup and hold, every mode and corner | 0 ps or better | setup -84.2 ps at SS (27 endpoints, TNS -0.84 ns), hold -12.9 ps at FF, -4.5 ps at SS, -2.5 ps at TT (open) | run an (sign-off) |
-| top IR drop, sign-off, k = 2 workload | 2.0% | 2.388% VDD, 2.259% VSS, VDD_EC passes (open; estimate, typical SRAM power) | run an (sign-off) |
+| top global route | no overflow | 323 overflows (open); the guide mend took 396 guide cells of 229 nets off the slices' blocked layers | run ar, `runs/rpe_top_route_19.rst` |
+| top detailed route | no violation | none after 10 rounds | run ar, `runs/rpe_top_route_19.rst` |
+| top LVS | clean | pass | run ar (sign-off) |
+| top setup and hold, every mode and corner | 0 ps or better | setup -73.4 ps at SS (32 endpoints, TNS -0.93 ns), hold -41.6 ps at FF, -27.9 ps at TT, -0.14 ps at SS (open) | run ar (sign-off) |
+| top IR drop, sign-off, k = 2 workload | 2.0% | 2.435% VDD, 2.259% VSS, VDD_EC passes (open; estimate, typical SRAM power) | run ar (sign-off) |
 | top clock tree | balanced trunk from the south pin | slice pins within 67.9 ps, top flip-flops 978.8 to 1,105.7 ps after the pin, skew 126.9 ps (open against 470.5 ps and 94.1 ps) | run am, `make check-targets` |
 | flat timing across the hierarchy | 0 ps or better | setup -210.4 ps at SS, hold -35.6 ps at FF (open) | run am, `make flat-sta` |
 | four-state acceptance and control runs | pass | rtl acceptance and control, gates control and the bad case pass; the gates acceptance run fails on unknowns that the synthesized slice's fill-address incrementer keeps after power-up (open, `signoff/pending` fourstate/gates) | `make fourstate`, run al |
@@ -168,11 +170,10 @@ and are estimates.
 | channels | 12 um at most | spine 39.94 um, gaps 17.99 um (open) | `runs/rpe_top_place_3.rst`, `runs/rpe_top_route_5.rst` |
 
 Open, each in `signoff/pending` with its figure: the slice's utilization
-in the project's target check, and at the top the channel
-width, the cell count, the insertion delay and skew, a complete detailed
-route and, from it, an LVS short of the present RTL's top, setup, hold
-and slew, IR drop, and the four-state gates acceptance run, and the clock
-slew and port skew of run an's top. The top is not signed off.
+in the project's target check, and at the top the channel width, the cell
+count, the insertion delay and skew, setup, hold and slew, the clock slew,
+IR drop and the four-state gates acceptance run. The top is not signed
+off.
 
 `runs/signoff.csv` holds the slice's main figures as written by `signoff
 run --record` in run an.
@@ -226,7 +227,8 @@ slice bench built at 8 lanes, which must read 512 cycles per 4 KiB PDU at
 k = 1, 2 and 10 (`make -C tests/unit lanes8`), the slice flow through global placement (which fails on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on both levels, and the floorplan check, which
-must also reject the bad case in `tests/cases/`.
+must also reject the bad case in `tests/cases/`, and the guide mend's case
+(`make check-guide-mend-case`, `tests/cases/guide_mend`).
 
 Other targets:
 
@@ -238,6 +240,7 @@ Other targets:
 | `make image`, `make top-image` | the layout picture of a placed level |
 | `make check-floorplan` | the floorplan and scan check of the placed levels |
 | `make finish`, `make top-finish` | a level through routing to GDS; the finish of each level swaps cells between threshold-voltage flavours for slew, setup and hold before its final report (`flow/rpe_slice/final.tcl`, `flow/rpe_top/final.tcl`) |
+| `make top-guide-check` | the top's global route judged by the guide mend's check alone (`flow/scripts/guide_mend.py --check`): status 1 when a guide cell of a top net stands on a slice's blocked layers; `make top-global-route` ends with the mend itself |
 | `make top-route-resume` | the top's detailed route, on from the router's newest snapshot after a stop (`DETAILED_ROUTE_END_ITERATION=0` takes the snapshot as it is) |
 | `make top-eco` | outside the chain and CI: the timing ECO on the routed top, extraction in a session of its own (`flow/scripts/eco_extract.tcl`), then `flow/scripts/eco.tcl`: the clock-pin moves of `flow/rpe_top/eco_edits.tcl` (registers of run an's layout, commit e831d8e), slew, load, setup and hold repair against the functional mode, legalization of the changed cells and a detailed route of their nets and of the nets that the route stage's violation report names (`TOP_ECO_END_ITER` rounds), written as `5_4_eco.odb`; it stopped with DRT-1231 on run an (`runs/rpe_top_route_16.rst`); `make eco` runs it on a level's own settings |
 | `make ... DRY=1` | which stages of a target would run again, with nothing changed |
