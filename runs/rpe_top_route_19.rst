@@ -86,8 +86,10 @@ The slice is run aq's (unchanged). Run aq's global route was mended in
 place and the global-route stage stamped with the present flow
 (``make top-global-route ADOPT=1``), since the stage of the present flow
 gives run aq's database before the mend (runs ap and aq, from empty build
-folders, agree to global route). All on this machine (15 cores), on
-2027-01-01:
+folders, agree to global route). The mend's later rewrite of its gcell
+index (commit 234bdcc) writes the same database (MD5 d2d4f2a0...), and the
+top's stages were stamped again with ``make top-finish ADOPT=1``. All on
+this machine (15 cores), on 2027-01-01:
 
 ==========================================================================  ===========
 Command                                                                     Time (UTC)
